@@ -169,6 +169,8 @@ foreach channel $channels {
       lassign [lindex $candidate 0] y row_low row_high orientation
       lassign [dict get $free $y] low high
       if {$high - $low < $width} continue
+      # the orientation goes first: setLocation places the box of the cell as it is then turned.
+      $cell setOrient $orientation
       if {$side eq "west"} {
         $cell setLocation $low $y
         dict set free $y [list [expr {$low + $width}] $high]
@@ -176,7 +178,6 @@ foreach channel $channels {
         $cell setLocation [expr {$high - $width}] $y
         dict set free $y [list $low [expr {$high - $width}]]
       }
-      $cell setOrient $orientation
       $cell setPlacementStatus FIRM
       lappend channel_cells $cell
       incr placed
@@ -186,6 +187,113 @@ foreach channel $channels {
   puts [format "channel %.1f-%.1f um, %.1f-%.1f um: %d of %d registers placed" \
     [expr {[$channel xMin] / double($dbu)}] [expr {[$channel xMax] / double($dbu)}] \
     [expr {[$channel yMin] / double($dbu)}] [expr {[$channel yMax] / double($dbu)}] $placed [llength $order]]
+}
+
+# changed-bit array
+# the plan puts the changed-bit array by the leaf tables. Left to itself, global placement
+# spread its 2,048 flops over 96 x 64 um around the from-leaf pair, and the row and column nets
+# that crossed the pair could use only M6 over the macros (placement 9: 4,970 of overflow there).
+# The flops are laid out as the array they are, directly north of the from-leaf pair: array row r
+# in placement row r, bit j in column j, so that a row's clock net runs along one row and a
+# column's read tree stands in the gap beside its column. They stay fixed during global
+# placement, like the channel registers, and are free for repair and detailed placement.
+proc array_bits {gate_pattern} {
+  # rows as lists of flops ordered by bit, from the loads of each row clock gate
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp $gate_pattern $name -> row]} continue
+    set flops {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[is_flop $load] && [[$iterm getMTerm] getName] eq "CLK"} {
+        regexp {\[([0-9]+)\]$} [string map {\\ ""} [$load getName]] -> index
+        lappend flops [list $index $load]
+      }
+    }
+    dict set rows $row [lmap flop [lsort -integer -index 0 $flops] {lindex $flop 1}]
+  }
+  return $rows
+}
+set core [$block getCoreArea]
+set from_leaf_top 0
+set array_east [$core xMax]
+foreach macro $macros {
+  set name [string map {\\ ""} [$macro getName]]
+  set box [$macro getBBox]
+  if {[string first "leaf_table\[1\]" $name] >= 0} {
+    set from_leaf_top [expr {max($from_leaf_top, [$box yMax])}]
+  }
+}
+set array_rows [array_bits {^u_changed_bits\.row\[([0-9]+)\]\.u_row_gate\.u_gate$}]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set array_y [expr {$from_leaf_top + 4 * $row_height}]
+foreach row [$block getRows] {
+  set row_y [[$row getBBox] yMin]
+  if {$row_y >= $from_leaf_top + 4 * $row_height && $row_y < $array_y + $row_height} {
+    set array_y $row_y
+  }
+}
+set array_height [expr {[dict size $array_rows] * $row_height}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box yMin] < $array_y + $array_height && [$box yMax] > $array_y && [$box xMin] > 50 * $dbu} {
+    set array_east [expr {min($array_east, [$box xMin] - 2 * $dbu)}]
+  }
+}
+set array_west [expr {$array_east - 62 * $dbu}]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [$box yMin] >= $array_y && [$box yMin] < $array_y + $array_height} {
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set array_cells 0
+set rows_by_y [dict create]
+foreach row [$block getRows] {
+  dict set rows_by_y [[$row getBBox] yMin] $row
+}
+foreach row_index [lsort -integer [dict keys $array_rows]] {
+  set flops [dict get $array_rows $row_index]
+  set y [expr {$array_y + $row_index * $row_height}]
+  if {![dict exists $rows_by_y $y]} {
+    error "no placement row at [expr {$y / double($dbu)}] um for changed-bit row $row_index"
+  }
+  set row [dict get $rows_by_y $y]
+  set pitch [expr {($array_east - $array_west) / [llength $flops]}]
+  set bit 0
+  foreach flop $flops {
+    set width [[$flop getMaster] getWidth]
+    set x [expr {$array_west + $bit * $pitch}]
+    set x [expr {$x - $x % $site}]
+    set blocked 1
+    while {$blocked} {
+      set blocked 0
+      foreach span [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}] {
+        lassign $span low high
+        if {$x < $high && $x + $width > $low} {
+          set x [expr {$high + ($site - $high % $site) % $site}]
+          set blocked 1
+        }
+      }
+    }
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    dict lappend occupied $y [list $x [expr {$x + $width}]]
+    lappend channel_cells $flop
+    incr array_cells
+    incr bit
+  }
+}
+puts [format "changed-bit array: %d flops in %d rows, x %.1f-%.1f um, y %.1f-%.1f um" $array_cells \
+  [dict size $array_rows] [expr {$array_west / double($dbu)}] [expr {$array_east / double($dbu)}] \
+  [expr {$array_y / double($dbu)}] [expr {($array_y + $array_height) / double($dbu)}]]
+if {$array_cells != 2048} {
+  error "changed-bit array has $array_cells flops, not 2048"
 }
 
 # global placement
