@@ -192,11 +192,15 @@ foreach channel $channels {
 # changed-bit array
 # the plan puts the changed-bit array by the leaf tables. Left to itself, global placement
 # spread its 2,048 flops over 96 x 64 um around the from-leaf pair, and the row and column nets
-# that crossed the pair could use only M6 over the macros (placement 9: 4,970 of overflow there).
-# The flops are laid out as the array they are, directly north of the from-leaf pair: array row r
-# in placement row r, bit j in column j, so that a row's clock net runs along one row and a
-# column's read tree stands in the gap beside its column. They stay fixed during global
-# placement, like the channel registers, and are free for repair and detailed placement.
+# that crossed the pair could use only M6 over the macros (placement 9: 4,970 of estimated
+# overflow there). Laid out north of the pair (placement 10), the array's own logic spilled
+# round the pair and the overflow grew to 8,234. The array's ports are few (a row write from
+# egress at the west edge, the row clear and read selects, and a 16-bit row read), so the
+# flops stand west of the leaf-table pairs, where no macro lies between them and their logic.
+# Array row r takes placement rows 2r and 2r+1, eight bits in each, so that a row's clock net
+# stays within two rows and each column's read tree stands in the gap beside its column. The
+# flops stay fixed during global placement, like the channel registers, and are free for
+# repair and detailed placement.
 proc array_bits {gate_pattern} {
   # rows as lists of flops ordered by bit, from the loads of each row clock gate
   set rows [dict create]
@@ -217,57 +221,56 @@ proc array_bits {gate_pattern} {
 }
 set core [$block getCoreArea]
 set from_leaf_top 0
-set array_east [$core xMax]
+set leaf_west [$core xMax]
 foreach macro $macros {
   set name [string map {\\ ""} [$macro getName]]
   set box [$macro getBBox]
   if {[string first "leaf_table\[1\]" $name] >= 0} {
     set from_leaf_top [expr {max($from_leaf_top, [$box yMax])}]
   }
+  if {[string first "leaf_table\[" $name] >= 0} {
+    set leaf_west [expr {min($leaf_west, [$box xMin])}]
+  }
 }
 set array_rows [array_bits {^u_changed_bits\.row\[([0-9]+)\]\.u_row_gate\.u_gate$}]
+set bits_per_row 8
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-set array_y [expr {$from_leaf_top + 4 * $row_height}]
-foreach row [$block getRows] {
-  set row_y [[$row getBBox] yMin]
-  if {$row_y >= $from_leaf_top + 4 * $row_height && $row_y < $array_y + $row_height} {
-    set array_y $row_y
-  }
-}
-set array_height [expr {[dict size $array_rows] * $row_height}]
-foreach macro $macros {
-  set box [$macro getBBox]
-  if {[$box yMin] < $array_y + $array_height && [$box yMax] > $array_y && [$box xMin] > 50 * $dbu} {
-    set array_east [expr {min($array_east, [$box xMin] - 2 * $dbu)}]
-  }
-}
-set array_west [expr {$array_east - 62 * $dbu}]
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set occupied [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [$box yMin] >= $array_y && [$box yMin] < $array_y + $array_height} {
-    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
-set array_cells 0
 set rows_by_y [dict create]
 foreach row [$block getRows] {
   dict set rows_by_y [[$row getBBox] yMin] $row
 }
-foreach row_index [lsort -integer [dict keys $array_rows]] {
-  set flops [dict get $array_rows $row_index]
-  set y [expr {$array_y + $row_index * $row_height}]
-  if {![dict exists $rows_by_y $y]} {
-    error "no placement row at [expr {$y / double($dbu)}] um for changed-bit row $row_index"
+set array_y ""
+foreach row_y [lsort -integer [dict keys $rows_by_y]] {
+  if {$row_y >= $from_leaf_top + 4 * $row_height} {
+    set array_y $row_y
+    break
   }
-  set row [dict get $rows_by_y $y]
-  set pitch [expr {($array_east - $array_west) / [llength $flops]}]
+}
+set array_west [expr {[$core xMin] + 2 * $dbu}]
+set array_east [expr {$leaf_west - 2 * $dbu}]
+set array_height [expr {2 * [dict size $array_rows] * $row_height}]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+# fixed cells only: the scan stage's initial placement leaves every other cell placed too
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]} {
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set array_cells 0
+set pitch [expr {($array_east - $array_west) / $bits_per_row}]
+foreach row_index [lsort -integer [dict keys $array_rows]] {
   set bit 0
-  foreach flop $flops {
+  foreach flop [dict get $array_rows $row_index] {
+    set y [expr {$array_y + (2 * $row_index + $bit / $bits_per_row) * $row_height}]
+    if {![dict exists $rows_by_y $y]} {
+      error "no placement row at [expr {$y / double($dbu)}] um for changed-bit row $row_index"
+    }
+    set row [dict get $rows_by_y $y]
     set width [[$flop getMaster] getWidth]
-    set x [expr {$array_west + $bit * $pitch}]
+    set x [expr {$array_west + ($bit % $bits_per_row) * $pitch}]
     set x [expr {$x - $x % $site}]
     set blocked 1
     while {$blocked} {
