@@ -127,6 +127,24 @@ utilization of the core.
      - 4,970
      -
      - 70,405 cells
+   * - placement 10
+     - f3454d0 (flow of 8e845c7)
+     - placement
+     - -5.2
+     - -28
+     - -8.3
+     - 8,234
+     -
+     - 71,619 cells
+   * - placement 11
+     - f3454d0 (flow of 88d355e)
+     - placement
+     - -4.6
+     - -9.4
+     - -8.2
+     - 4,903
+     -
+     - 70,658 cells
 
 RTL freeze
 ----------
