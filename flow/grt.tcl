@@ -47,12 +47,17 @@ detailed_placement
 global_route -end_incremental {*}$congestion -congestion_report_file $reports/grt_congestion_design.rpt
 
 # timing repair on the global routes
-unset_dont_use *_ASAP7_75t_SL
-repair_timing -setup -max_passes 50
-repair_timing -hold -hold_margin 6 -max_buffer_percent 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$congestion -congestion_report_file $reports/grt_congestion_repair.rpt
+# on a route that still overflows, the detours make the wire estimates meaningless (route trial 3:
+# -620 ps on 5,049 endpoints, and repair made no pass in ten minutes). GRT_REPAIR_TIMING=0 leaves
+# timing to the repair on extracted wires after detailed routing.
+if {![info exists ::env(GRT_REPAIR_TIMING)] || $::env(GRT_REPAIR_TIMING)} {
+  unset_dont_use *_ASAP7_75t_SL
+  repair_timing -setup -max_passes 50
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$congestion -congestion_report_file $reports/grt_congestion_repair.rpt
+}
 check_placement -verbose
 write_db $flow_dir/grt.odb
 
