@@ -23,7 +23,7 @@ define openroad
 openroad -exit -no_init -threads $(THREADS) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -20 $(LOG_DIR)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn scan place ir cts grt route finish clean-flow
+.PHONY: synth floorplan pdn scan place ir cts grt route eco finish clean-flow
 .DELETE_ON_ERROR:
 
 # libraries
@@ -91,6 +91,15 @@ route: $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/route.odb: flow/route.tcl $(FLOW_DIR)/grt.odb
 	$(call openroad,flow/route.tcl,route)
 
+# timing ECO on the routed database: setup at the slow corner alone, then hold at the fast one
+eco: $(FLOW_DIR)/eco.odb
+
+$(FLOW_DIR)/eco_setup.odb: flow/eco.tcl $(FLOW_DIR)/route.odb
+	ECO=setup CORNERS=slow ECO_IN=$(FLOW_DIR)/route.odb ECO_OUT=$@ $(call openroad,flow/eco.tcl,eco_setup)
+
+$(FLOW_DIR)/eco.odb: flow/eco.tcl $(FLOW_DIR)/eco_setup.odb
+	ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ $(call openroad,flow/eco.tcl,eco_hold)
+
 # fill, views and GDS
 # the fakeregfile macros have no layout, so their cells stay empty in the GDS.
 FINAL_DIR := $(FLOW_DIR)/final
@@ -102,10 +111,10 @@ KIT_GDS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gd
 
 finish: $(FINAL_DIR)/$(DESIGN).gds
 
-$(FINAL_DIR)/$(DESIGN).odb: flow/finish.tcl $(FLOW_DIR)/route.odb
+$(FINAL_DIR)/$(DESIGN).odb: flow/finish.tcl $(FLOW_DIR)/eco.odb
 	$(call openroad,flow/finish.tcl,finish)
 	cp constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc $(FINAL_DIR)/
-	cp $(FLOW_DIR)/route.spef $(FINAL_DIR)/$(DESIGN).spef
+	cp $(FLOW_DIR)/eco_hold.spef $(FINAL_DIR)/$(DESIGN).spef
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb
 	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FINAL_DIR)/klayout_tech.lef

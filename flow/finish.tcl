@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_design $flow_dir/route.odb
+load_design $flow_dir/eco.odb
 set block [ord::get_db_block]
 
 # fill

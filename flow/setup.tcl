@@ -11,8 +11,17 @@ set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 suppress_message STA 1212
 suppress_message STA 1111
 suppress_message STA 1140
-define_corners slow fast
-foreach {corner code} {slow SS fast FF} {
+# a stage may load one corner alone (CORNERS=fast): with both loaded, OpenSTA gives the divided
+# clock the slow corner's latency up to its divider at the fast corner too, which showed hold
+# misses of 46 ps on AXI scan shifts that the fast corner alone times at +8 ps.
+set corner_codes {slow SS fast FF}
+set corners {slow fast}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set code [dict get $corner_codes $corner]
   foreach tag $vt_tags {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${tag}VT_${code}_nldm_220123.lib
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${tag}VT_${code}_nldm_220122.lib.gz

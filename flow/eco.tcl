@@ -1,0 +1,108 @@
+# timing ECO on the routed database
+# one round, run once for setup with the slow corner alone (ECO=setup CORNERS=slow) and once for
+# hold with the fast corner alone (ECO=hold CORNERS=fast), each on the extracted wires of the
+# database it reads. Cells that repair leaves alone are locked while the new and resized ones are
+# legalized; the nets whose pins changed or moved lose their wires and are routed again.
+source flow/setup.tcl
+set kind $::env(ECO)
+set input $::env(ECO_IN)
+set output $::env(ECO_OUT)
+if {$kind ni {setup hold}} {
+  error "ECO must be setup or hold, not $kind"
+}
+if {[llength $corners] != 1} {
+  error "an ECO round loads one corner, not: $corners"
+}
+load_design $input
+set ::clock_tree_built 1
+load_constraints constraints/leaf_lb_func.sdc
+release_scan_enable
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+proc extracted {} {
+  global platform_dir corners flow_dir kind
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/eco_$kind.spef
+  read_spef -corner [lindex $corners 0] $flow_dir/eco_$kind.spef
+}
+extracted
+set group [expr {$kind eq "setup" ? "-max" : "-min"}]
+puts "before the $kind round:"
+report_worst_slack $group
+report_tns $group
+
+# state before repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+if {$kind eq "setup"} {
+  unset_dont_use *_ASAP7_75t_SL
+  repair_timing -setup -max_passes 20 -skip_gate_cloning
+} else {
+  repair_timing -hold -hold_margin 4 -max_buffer_percent 10
+}
+
+# legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets of new, resized or moved cells lose their wires
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "ECO $kind: $changed cells new, resized or moved; [dict size $touched] nets to route again"
+global_route -end_incremental -allow_congestion
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_${kind}_drc.rpt \
+  -droute_end_iter 20 -verbose 1
+check_placement -verbose
+write_db $output
+
+extracted
+puts "after the $kind round:"
+report_worst_slack $group
+report_tns $group
+utl::redirectFileBegin $reports/eco_${kind}_timing.txt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay [expr {$kind eq "setup" ? "max" : "min"}] -group_path_count 10 -format end
+utl::redirectFileEnd
