@@ -1,5 +1,10 @@
 source flow/setup.tcl
-load_design $flow_dir/eco.odb
+# a trial may finish another stage's database (FINISH_IN), such as the detailed route before its ECO
+set input $flow_dir/eco.odb
+if {[info exists ::env(FINISH_IN)] && $::env(FINISH_IN) ne ""} {
+  set input $::env(FINISH_IN)
+}
+load_design $input
 set block [ord::get_db_block]
 
 # fill
