@@ -90,7 +90,7 @@ dict for {name net} $touched {
 }
 utl::report "ECO $kind: $changed cells new, resized or moved; [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_${kind}_drc.rpt \
+detailed_route -output_drc $reports/eco_${kind}_drc.rpt \
   -droute_end_iter 20 -verbose 1
 check_placement -verbose
 write_db $output
