@@ -85,16 +85,18 @@ First review
      - medium
      - Estimate corrected; logic cells of the first synthesis are compared
        with 48,000, and the count after the clock tree is recorded.
-     - first synthesis record, and route trial 1 (80,171 cells and 4,886 hold
-       buffers after the tree)
+     - first synthesis record, route trial 1 (80,171 cells and 4,886 hold
+       buffers after the tree) and route trial 3 (79,808 cells and 4,247
+       hold buffers after the tree, 80,419 cells routed)
    * - R9
      - Counters, AXI, self-test, changed bits and west-edge logic crowd the
        west of the block while the east is a quarter full.
      - medium
      - The counters move to the south-east and are read over a registered
        bus.
-     - placement 8 layout picture; the remaining overflow lies in the
-       leaf-table column, not in the west
+     - placement 8 layout picture; route trial 3, whose router violations
+       lie four fifths west of x = 48 um (changed-bit array and leaf-table
+       pairs): the west is still the block's crowded side
 
 Second review
 -------------

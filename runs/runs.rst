@@ -145,6 +145,15 @@ utilization of the core.
      - 4,903
      -
      - 70,658 cells
+   * - route trial 3 (placement 11)
+     - f3454d0 (flow of 2a0742f)
+     - detailed route (2 rounds), GDS, sign-off
+     - -547 (extracted, SS)
+     - -145,100
+     - -68 (FF)
+     - 5,741 (global route)
+     - 32,379 (router)
+     - 80,419 cells, 58.3%
 
 RTL freeze
 ----------
@@ -170,3 +179,7 @@ Records
 - `route_trial_2.rst`: the clock tree and global route of placement 8, whose
   overflow is left in the leaf-table column
 - `placement_9.rst`: the leaf-table read select packed into the channel
+- `placement_10_11.rst`: the changed-bit array laid out as an array, north of
+  the from-leaf pair and then at the west edge
+- `route_trial_3.rst`: placement 11 through the tree, global and detailed
+  route, GDS and the whole sign-off, with every miss and the own checks

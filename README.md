@@ -8,34 +8,42 @@ egress descriptor whose spine-folded metric and piggybacked feedback update
 its leaf tables. It is a flat ASAP7 block at 1.125 GHz with twelve 1R1W
 register-file macros, placed eight times by the chip top.
 
-![placed layout](runs/placement.png)
+![routed layout of route trial 3, M2 to M7](runs/route_trial_3.png)
 
-The block is **not signed off** and has not been routed. The bench figures
-come from commit `f3454d0` (the frozen RTL), the placement figures from
-placement 9 (RTL `f3454d0`, flow of `b76cd1e`), and the tree and global-route
-figures from route trial 2 (placement 8). `runs/runs.rst` gives the run behind each figure.
+The block is **not signed off**. Its first full pass, route trial 3, took
+placement 11 through the clock tree, global route, two rounds of detailed
+routing, fill, GDS and the whole sign-off in both modes: SIGNOFF FAIL, with
+every miss listed in `signoff/pending`. The bench figures come from commit
+`f3454d0` (the frozen RTL); the placement, route and sign-off figures from
+route trial 3 (RTL `f3454d0`, placement flow of `88d355e`, later stages and
+the sign-off configuration of `2a0742f`). `runs/runs.rst` gives the run
+behind each figure.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| ingress and egress rate, sustained workload | 100% | 100% and 100% (bench, `test=workload`) | met |
+| ingress and egress rate, sustained workload | 100% | 100% and 100% (bench, `test=workload`; sign-off of route trial 3) | met |
 | latency, descriptor in to decision out | at most 8 cycles | 6 cycles (bench) | met |
-| core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | -12.9 ps at placement 9 (ideal clocks); -8.0 ps after the tree of placement 8 | open |
-| hold at FF | WNS >= 0 | -33 ps after the tree, both corners in one session | open |
-| routing | no overflow, no DRC | placement 9's estimate overflows by 4,970, placement 8's global route by 10,595, all in the leaf-table column | open |
-| SLVT share | at most 25% | 0% at placement, 0.6% after the tree | met so far |
-| clock-gated flip-flops | at least 80% | 94.5% at placement 4 | met so far |
-| static IR drop at 1.25 x peak power | 3% (19 mV) per rail | not measured | open |
-| outline | 1.5:1 at 52% | 189.648 x 126.360 um, frozen at `f3454d0` | frozen |
-| cells | about 48,000 (ceiling 96,000); revised estimate 54,000 | 63,190 logic cells at synthesis (placement 5) | see `doc/specification.rst`, Size |
+| core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | -547 ps on the broken route of trial 3 (sign-off); -4.6 ps at placement 11, -7.4 ps after its tree | open |
+| hold at FF | WNS >= 0 | -68 ps on trial 3 (sign-off, 439 endpoints) | open |
+| routing | no overflow, no DRC | global route overflows by 5,741; 32,379 router violations after two rounds, 643 shorts in LVS | open |
+| port-register skew, clock slew | within 30 ps; 60 ps at TT | 126 ps at SS (own check), 81 ps against sign-off's 44; 108 ps at TT on 27 pins | open |
+| SLVT share | at most 25% | 0.7% on the routed database (own check) | met so far |
+| clock-gated flip-flops | at least 80% | 94.6% on the routed database (own check) | met so far |
+| static IR drop at 1.25 x peak power | 3% (19 mV) per rail | not measured: sign-off's power run stops on a register named like its port | open |
+| outline | 1.5:1 at 52% | 189.648 x 126.360 um, frozen at `f3454d0`; 58.3% after routing | frozen |
+| cells | about 48,000 (ceiling 96,000); revised estimate 54,000 | 62,902 logic cells at synthesis, 80,419 cells routed | see `doc/specification.rst`, Size |
 
 ## Status
 
 Closed: specification and interface, review table, reference model, RTL at
 full size, testbench (all ten runs pass under `signoff run --only
-lock,design,bench`), coverage and mutants (both pass, and both run in CI),
-constraints of both modes, the flow through placement, the setup bar of the
-trial netlist at placement (WNS no worse than -45 ps, met by placements 6 to
-9), the project's own checks with their self-tests.
+lock,design,bench`), coverage (100% of lines, 99.7% of branches) and mutants
+(both pass, and both run in CI), constraints of both modes, the flow through
+placement, the project's own checks with their self-tests. On the routed
+database of route trial 3 sign-off passes frozen, placement, macros, grid,
+antenna, corners, crossings, equivalence, gate simulation and RTL, and the own
+checks pass the floorplan, the scan shift through all 16 chains of the final
+netlist, the four-state reset run, the SLVT and clock-gated shares.
 
 RTL freeze: the RTL is frozen at `f3454d0`. The outline that the
 specification's utilization gives from its scan netlist (8,944.8 um2 of
@@ -43,17 +51,21 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 189.648 x 126.360 um (23,963.9 um2) with a core of 187.488 x 124.200 um, and
 `flow/outline.tcl` holds it.
 
-Open: routing congestion, which now lies in the column of the leaf-table pair
-(`runs/route_trial_2.rst`, `runs/placement_9.rst`); hold after the tree on a scan shift between AXI
-flops; detailed routing, fill, GDS and the hand-off views, which
-have only been exercised on an unrouted trial database; the whole sign-off run
-in both modes and its record; the static IR drop. Every open item is listed in
-`signoff/pending`. The four-state reset simulation runs on the design as Yosys
-reads it, because Icarus cannot parse two RTL files. Two mutants survive: an
-inverted write clock on one leaf-table macro, which no output shows because
-the design forwards every bit written on a read edge, and bit 18 of a path
+Open (each in `signoff/pending` with its figure): routing, which overflows in
+the west of the block, where the changed-bit array and the leaf-table pairs
+stand (`runs/route_trial_3.rst`); with it DRC, LVS shorts, electrical
+limits and setup, all measured on a route known to be broken; hold at
+all corners; port-register skew and clock slew; parasitics, power and the
+IR drop, which stop because the registers that drive output ports bear the
+ports' names; two constant AXI response bits and 169 unread inputs that are
+not yet listed as allowed. The timing ECO stage (`flow/eco.tcl`) has not run
+yet. The four-state reset simulation runs on the design as Yosys reads it,
+because Icarus cannot parse two RTL files. Two mutants survive: an inverted
+write clock on one leaf-table macro, which no output shows because the
+design forwards every bit written on a read edge, and bit 18 of a path
 counter, which no short run reaches. The scan chains are stitched on the
-initial placement made before global placement, not on the final one.
+initial placement made before global placement, not on the final one. The
+Makefile rebuilds a stage when an input's date is newer, not its content.
 
 ## Use
 
@@ -66,8 +78,8 @@ is the project's sign-off. The ASAP7 platform is read where it is installed
 |---|---|
 | `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the flow through placement (without timing weights or timing repair), the early sign-off of constraints and taps, and the floorplan check with its self-test (23 minutes on four threads for commit `64bb6fa`, against an aim of 20) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global route with repair, detailed route, fill, views and GDS |
-| `make signoff` | every stage to GDS, the whole sign-off run and the own checks (not yet run end to end: no database has routed) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree, global route with repair, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session), fill, views and GDS |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own checks (not yet run end to end: route trial 3 ran its stages one by one, and the detailed route stops on its violations unless `ALLOW_DRC=1`) |
 | `make own-checks` | the project's own checks; `make own-checks-selftest` shows each failing on a bad input |
 
 `build/` holds every result and is not committed.
