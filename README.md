@@ -76,7 +76,7 @@ is the project's sign-off. The ASAP7 platform is read where it is installed
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the flow through placement (without timing weights or timing repair), the early sign-off of constraints and taps, and the floorplan check with its self-test (23 minutes on four threads for commit `64bb6fa`, against an aim of 20) |
+| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the flow through placement (without timing weights or timing repair), the early sign-off of constraints and taps, and the floorplan check with its self-test (26 minutes on four threads for commit `f87ce89` on a clean clone with an empty HOME, against an aim of 20) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree, global route with repair, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session), fill, views and GDS |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own checks (not yet run end to end: route trial 3 ran its stages one by one, and the detailed route stops on its violations unless `ALLOW_DRC=1`) |
