@@ -128,7 +128,7 @@ check-port-skew-selftest: $(SKEW_ODB)
 	@mkdir -p $(CHECK_DIR)/port_skew
 	@CHECK_ODB=$< CHECK_BAD=$(CHECK_DIR)/port_skew/delayed.odb $(OPENROAD_CHECK) tests/cases/port_skew_delay.tcl \
 	  > $(CHECK_DIR)/port_skew/delay.log 2>&1 || { tail -5 $(CHECK_DIR)/port_skew/delay.log; exit 1; }
-	@$(call expect_failure,port_skew,$(call port_skew,SS,$(CHECK_DIR)/port_skew/delayed.odb,),$(CHECK_DIR)/port_skew/selftest.log,'^FAIL port_skew SS: .*latest at tm_ing_desc\[0\]')
+	@$(call expect_failure,port_skew,$(call port_skew,SS,$(CHECK_DIR)/port_skew/delayed.odb,),$(CHECK_DIR)/port_skew/selftest.log,'^FAIL port_skew SS: .*latest at tm_ing_desc_reg\[0\]')
 
 # clock-tree slew
 clock_slew = CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_CORNER=$(3) CHECK_ODB=$(4) CHECK_SPEF=$(5) \

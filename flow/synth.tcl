@@ -57,6 +57,27 @@ splitnets
 yosys rename -wire -move-to-cell {t:$_*DFF*}
 opt_clean -purge
 
+# a register that drives an output port bit took that bit's name (tm_ing_desc[91]), which is also
+# the name of the port's net. In extracted parasitics an internal node of that net
+# (tm_ing_desc[91]:10) then reads as a pin of the register, and the power and IR runs stopped on
+# it (route trial 3). Such registers take the suffix _reg before the bit index.
+set ports {}
+foreach line [split [tee -q -s result.string select -list x:*] \n] {
+  if {[regexp {^leaf_lb/(.+)$} [string trim $line] -> port]} {
+    lappend ports $port
+  }
+}
+set renamed 0
+yosys cd leaf_lb
+foreach line [split [tee -q -s result.string select -list t:*] \n] {
+  if {![regexp {^leaf_lb/(.+)\[([0-9]+)\]$} [string trim $line] -> base index]} continue
+  if {$base ni $ports} continue
+  yosys rename "$base\[$index\]" "${base}_reg\[$index\]"
+  incr renamed
+}
+yosys cd ..
+puts "registers renamed off port bit names: $renamed"
+
 # flops
 dfflibmap -liberty $flop_lib {*}$dont_use
 opt
