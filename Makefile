@@ -58,13 +58,18 @@ $(FLOW_DIR)/pdn.odb: flow/pdn.tcl $(FLOW_DIR)/floorplan.odb
 # scan
 scan: $(FLOW_DIR)/scan.odb
 
-$(FLOW_DIR)/scan.odb: flow/scan.tcl $(FLOW_DIR)/pdn.odb
+$(FLOW_DIR)/scan.odb: flow/scan.tcl flow/chains.tcl $(FLOW_DIR)/pdn.odb
 	$(call openroad,flow/scan.tcl,scan)
 
 # placement
 place: $(FLOW_DIR)/place.odb
 
-$(FLOW_DIR)/place.odb: flow/place.tcl $(FLOW_DIR)/scan.odb constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc
+# global placement ends in a session of its own: repair after the chains were stitched again in
+# the same session crashed in repair_design (placement 12)
+$(FLOW_DIR)/global_place.odb: flow/global_place.tcl flow/chains.tcl $(FLOW_DIR)/scan.odb constraints/leaf_lb_func.sdc
+	$(call openroad,flow/global_place.tcl,global_place)
+
+$(FLOW_DIR)/place.odb: flow/place.tcl $(FLOW_DIR)/global_place.odb constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc
 	$(call openroad,flow/place.tcl,place)
 	MODE=shift ODB=$@ $(call openroad,scripts/check_constraints.tcl,check_shift)
 	klayout -zz -r scripts/layout_image.py -rd boxes=$(FLOW_DIR)/reports/place_boxes.txt \

@@ -1,0 +1,323 @@
+source flow/setup.tcl
+load_design $flow_dir/scan.odb
+load_constraints constraints/leaf_lb_func.sdc
+release_scan_enable
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# port buffers
+buffer_ports -inputs -outputs
+
+# channel registers
+# each macro pair's channel is the soft blockage between the two macros. The registers that
+# capture a macro's read data, and those that drive its inputs through at most a buffer or an
+# inverter, are placed in the channel beside their pins before global placement, and stay fixed
+# while it runs.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc is_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+# a select between the two macros of a pair ahead of a capture register goes into the channel
+# with its register, so that the read data of both macros stay there.
+proc capture_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set loads [lmap load [$net getITerms] {expr {$load eq $iterm ? [continue] : $load}}]
+    if {[llength $loads] != 1} {
+      return ""
+    }
+    set load [lindex $loads 0]
+    if {[is_flop [$load getInst]] && [[$load getMTerm] getName] eq "D"} {
+      return [$load getInst]
+    }
+  }
+  return ""
+}
+proc pin_y {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set channels {}
+set wanted [dict create]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set channel [$blockage getBBox]
+  set pair {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMax] == [$channel xMin] || [$box xMin] == [$channel xMax]} {
+      if {[$box yMin] < [$channel yMax] && [$box yMax] > [$channel yMin]} {
+        lappend pair $macro
+      }
+    }
+  }
+  if {[llength $pair] != 2} {
+    error "channel at [$channel xMin] [$channel yMin] lies between [llength $pair] macros"
+  }
+  lappend channels $channel
+
+  # wanted channel, side and height of each register
+  foreach macro $pair {
+    set side [expr {[[$macro getBBox] xMax] == [$channel xMin] ? "west" : "east"}]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getName] in {rclk wclk} || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set cells {}
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {$load eq $iterm} continue
+          set inst [$load getInst]
+          if {[is_flop $inst] && [[$load getMTerm] getName] eq "D"} {
+            lappend cells $inst
+          } elseif {![is_flop $inst] && [llength [$inst getITerms]] <= 8} {
+            set capture [capture_of $inst]
+            if {$capture ne ""} {
+              lappend cells $inst $capture
+            }
+          }
+        }
+      } else {
+        set inst [driver_of $net]
+        if {$inst ne "" && ![is_flop $inst] && [llength [$inst getITerms]] <= 4} {
+          set input [[$inst findITerm A] getNet]
+          lappend cells $inst
+          set inst [expr {$input eq "NULL" ? "" : [driver_of $input]}]
+        }
+        if {$inst ne "" && [is_flop $inst]} {
+          lappend cells $inst
+        } else {
+          set cells {}
+        }
+      }
+      foreach cell $cells {
+        dict lappend wanted $cell [list $channel $side [pin_y $iterm]]
+      }
+    }
+  }
+}
+
+# a register that serves macros of two pairs stays with the global placement.
+set channel_cells {}
+foreach channel $channels {
+
+  # rows of the channel, less their end caps
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < [$channel xMin] || [$box xMax] > [$channel xMax]} continue
+    if {[$box yMin] < [$channel yMin] || [$box yMax] > [$channel yMax]} continue
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set free [dict create]
+  foreach row $rows {
+    lassign $row y low high
+    dict set free $y [list $low $high]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$channel xMin] || [$box xMin] >= [$channel xMax]} continue
+    if {![dict exists $free [$box yMin]]} continue
+    lassign [dict get $free [$box yMin]] low high
+    if {[$box xMin] <= $low} {
+      set low [$box xMax]
+    } elseif {[$box xMax] >= $high} {
+      set high [$box xMin]
+    }
+    dict set free [$box yMin] [list $low $high]
+  }
+
+  # packing
+  # each register goes to the nearest row with room on its side. One that drives both macros
+  # packs from the west.
+  set order {}
+  set count 0
+  dict for {cell places} $wanted {
+    if {[lsort -unique [lmap place $places {lindex $place 0}]] ne [list $channel]} continue
+    set sides [lsort -unique [lmap place $places {lindex $place 1}]]
+    set side [expr {[llength $sides] == 1 ? [lindex $sides 0] : "west"}]
+    set total 0
+    foreach place $places {
+      incr total [lindex $place 2]
+    }
+    lappend order [list $cell $side [expr {$total / [llength $places]}]]
+  }
+  set placed 0
+  foreach entry [lsort -integer -index 2 $order] {
+    lassign $entry cell side target
+    set width [[$cell getMaster] getWidth]
+    set ranked [lsort -integer -index 1 [lmap row $rows {list $row [expr {abs([lindex $row 0] - $target)}]}]]
+    foreach candidate $ranked {
+      lassign [lindex $candidate 0] y row_low row_high orientation
+      lassign [dict get $free $y] low high
+      if {$high - $low < $width} continue
+      # the orientation goes first: setLocation places the box of the cell as it is then turned.
+      $cell setOrient $orientation
+      if {$side eq "west"} {
+        $cell setLocation $low $y
+        dict set free $y [list [expr {$low + $width}] $high]
+      } else {
+        $cell setLocation [expr {$high - $width}] $y
+        dict set free $y [list $low [expr {$high - $width}]]
+      }
+      $cell setPlacementStatus FIRM
+      lappend channel_cells $cell
+      incr placed
+      break
+    }
+  }
+  puts [format "channel %.1f-%.1f um, %.1f-%.1f um: %d of %d registers placed" \
+    [expr {[$channel xMin] / double($dbu)}] [expr {[$channel xMax] / double($dbu)}] \
+    [expr {[$channel yMin] / double($dbu)}] [expr {[$channel yMax] / double($dbu)}] $placed [llength $order]]
+}
+
+# changed-bit array
+# the plan puts the changed-bit array by the leaf tables. Left to itself, global placement
+# spread its 2,048 flops over 96 x 64 um around the from-leaf pair, and the row and column nets
+# that crossed the pair could use only M6 over the macros (placement 9: 4,970 of estimated
+# overflow there). Laid out north of the pair (placement 10), the array's own logic spilled
+# round the pair and the overflow grew to 8,234. The array's ports are few (a row write from
+# egress at the west edge, the row clear and read selects, and a 16-bit row read), so the
+# flops stand west of the leaf-table pairs, where no macro lies between them and their logic.
+# Array row r takes placement rows 2r and 2r+1, eight bits in each, so that a row's clock net
+# stays within two rows and each column's read tree stands in the gap beside its column. The
+# flops stay fixed during global placement, like the channel registers, and are free for
+# repair and detailed placement.
+proc array_bits {gate_pattern} {
+  # rows as lists of flops ordered by bit, from the loads of each row clock gate
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp $gate_pattern $name -> row]} continue
+    set flops {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[is_flop $load] && [[$iterm getMTerm] getName] eq "CLK"} {
+        regexp {\[([0-9]+)\]$} [string map {\\ ""} [$load getName]] -> index
+        lappend flops [list $index $load]
+      }
+    }
+    dict set rows $row [lmap flop [lsort -integer -index 0 $flops] {lindex $flop 1}]
+  }
+  return $rows
+}
+set core [$block getCoreArea]
+set from_leaf_top 0
+set leaf_west [$core xMax]
+foreach macro $macros {
+  set name [string map {\\ ""} [$macro getName]]
+  set box [$macro getBBox]
+  if {[string first "leaf_table\[1\]" $name] >= 0} {
+    set from_leaf_top [expr {max($from_leaf_top, [$box yMax])}]
+  }
+  if {[string first "leaf_table\[" $name] >= 0} {
+    set leaf_west [expr {min($leaf_west, [$box xMin])}]
+  }
+}
+set array_rows [array_bits {^u_changed_bits\.row\[([0-9]+)\]\.u_row_gate\.u_gate$}]
+set bits_per_row 8
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set rows_by_y [dict create]
+foreach row [$block getRows] {
+  dict set rows_by_y [[$row getBBox] yMin] $row
+}
+set array_y ""
+foreach row_y [lsort -integer [dict keys $rows_by_y]] {
+  if {$row_y >= $from_leaf_top + 4 * $row_height} {
+    set array_y $row_y
+    break
+  }
+}
+set array_west [expr {[$core xMin] + 2 * $dbu}]
+set array_east [expr {$leaf_west - 2 * $dbu}]
+set array_height [expr {2 * [dict size $array_rows] * $row_height}]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+# fixed cells only: the scan stage's initial placement leaves every other cell placed too
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]} {
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set array_cells 0
+set pitch [expr {($array_east - $array_west) / $bits_per_row}]
+foreach row_index [lsort -integer [dict keys $array_rows]] {
+  set bit 0
+  foreach flop [dict get $array_rows $row_index] {
+    set y [expr {$array_y + (2 * $row_index + $bit / $bits_per_row) * $row_height}]
+    if {![dict exists $rows_by_y $y]} {
+      error "no placement row at [expr {$y / double($dbu)}] um for changed-bit row $row_index"
+    }
+    set row [dict get $rows_by_y $y]
+    set width [[$flop getMaster] getWidth]
+    set x [expr {$array_west + ($bit % $bits_per_row) * $pitch}]
+    set x [expr {$x - $x % $site}]
+    set blocked 1
+    while {$blocked} {
+      set blocked 0
+      foreach span [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}] {
+        lassign $span low high
+        if {$x < $high && $x + $width > $low} {
+          set x [expr {$high + ($site - $high % $site) % $site}]
+          set blocked 1
+        }
+      }
+    }
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    dict lappend occupied $y [list $x [expr {$x + $width}]]
+    lappend channel_cells $flop
+    incr array_cells
+    incr bit
+  }
+}
+puts [format "changed-bit array: %d flops in %d rows, x %.1f-%.1f um, y %.1f-%.1f um" $array_cells \
+  [dict size $array_rows] [expr {$array_west / double($dbu)}] [expr {$array_east / double($dbu)}] \
+  [expr {$array_y / double($dbu)}] [expr {($array_y + $array_height) / double($dbu)}]]
+if {$array_cells != 2048} {
+  error "changed-bit array has $array_cells flops, not 2048"
+}
+
+# scan chains
+# the scan stage stitched the chains on the initial placement, before the channel registers and
+# the changed-bit array were laid out, so the scan nets of those flops ran to neighbours far
+# away: in route trial 3 they were a third of the nets that crossed the middle of the array,
+# where global route overflowed. The chains are stitched again here from the fixed cells' places
+# and the rest's initial places, and once more from the global placement (flow/chains.tcl).
+source flow/chains.tcl
+restitch_chains $block 16
+
+# global placement
+# the routing layers and the kit's 25% capacity margin steer the routability-driven placement.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+# CI places without timing weights and skips timing repair, which together take most of an hour.
+set quick [expr {[info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK)}]
+set timing_driven [expr {$quick ? "" : "-timing_driven"}]
+global_placement {*}$timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+foreach cell $channel_cells {
+  $cell setPlacementStatus PLACED
+}
+write_chains $flow_dir/scan_chains.txt [restitch_chains $block 16] flow/global_place.tcl
+write_db $flow_dir/global_place.odb
