@@ -24,10 +24,13 @@ foreach inst [$block getInsts] {
 # clock tree
 # clock wires are estimated on M5, where the tree is mostly routed, in place of the platform's
 # average.
+# Leaf clusters are kept within 20 um: the stock 50 um let the leaves of the gated age rows and
+# egress stages span up to 78 um, and 27 of their clock pins read 108 ps of slew at TT after
+# routing (route trial 3), against the 60 ps limit.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets
 
 # macro clock buffers
 # a macro clock pin loads 25 fF, as much as fifty flip-flops, so the macros cannot share a leaf

@@ -43,6 +43,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$kind eq "setup"} {
+  # slew and capacitance first: detours of the detailed route leave a few long nets over them
+  repair_design
   unset_dont_use *_ASAP7_75t_SL
   repair_timing -setup -max_passes 20 -skip_gate_cloning
 } else {
@@ -93,6 +95,19 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/eco_${kind}_drc.rpt \
   -droute_end_iter 20 -verbose 1
 check_placement -verbose
+set violations 0
+if {[file exists $reports/eco_${kind}_drc.rpt]} {
+  set file [open $reports/eco_${kind}_drc.rpt]
+  set violations [regexp -all {violation type} [read $file]]
+  close $file
+}
+if {$violations} {
+  write_db [file rootname $output]_drc.odb
+  if {!([info exists ::env(ALLOW_DRC)] && $::env(ALLOW_DRC))} {
+    error "$violations routing violations remain after the $kind round"
+  }
+  puts "warning: $violations routing violations remain; the trial goes on"
+}
 write_db $output
 
 extracted
