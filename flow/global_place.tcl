@@ -299,6 +299,82 @@ if {$array_cells != 2048} {
   error "changed-bit array has $array_cells flops, not 2048"
 }
 
+# each bit's own gates
+# the next-state gate of a changed bit, the gates that feed only it, and an inverter on the
+# bit's output alone stand east of the bit, fixed like the flops. Left to global placement they
+# were pulled up to 14 um east of their flops, towards the row and column buffers, and most of
+# the nets over the array's middle ran from a bit to its own gates (placement 12).
+proc single_load {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1 && [llength [$net getBTerms]] == 0}]
+}
+proc own_gate {inst} {
+  set master [$inst getMaster]
+  return [expr {![is_flop $inst] && [$master getType] eq "CORE" && [llength [$inst getITerms]] <= 8 &&
+    [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}}]
+}
+proc bit_gates {flop} {
+  set gates {}
+  set driver [driver_of [[$flop findITerm D] getNet]]
+  if {$driver ne "" && [own_gate $driver] && [single_load [[$flop findITerm D] getNet]]} {
+    lappend gates $driver
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set source [driver_of $net]
+      if {$source ne "" && [own_gate $source] && [single_load $net] && $source ni $gates} {
+        lappend gates $source
+      }
+    }
+  }
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match INV* [[$inst getMaster] getName]] || ![own_gate $inst]} continue
+    if {$inst ni $gates} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+set gate_count 0
+dict for {row_index flops} $array_rows {
+  foreach flop $flops {
+    set box [$flop getBBox]
+    set y [$box yMin]
+    set row [dict get $rows_by_y $y]
+    set x [$box xMax]
+    foreach gate [bit_gates $flop] {
+      set width [[$gate getMaster] getWidth]
+      set x [expr {$x + ($site - $x % $site) % $site}]
+      set blocked 1
+      while {$blocked} {
+        set blocked 0
+        foreach span [dict get $occupied $y] {
+          lassign $span low high
+          if {$x < $high && $x + $width > $low} {
+            set x [expr {$high + ($site - $high % $site) % $site}]
+            set blocked 1
+          }
+        }
+      }
+      if {$x + $width > $array_east} break
+      $gate setOrient [$row getOrient]
+      $gate setLocation $x $y
+      $gate setPlacementStatus FIRM
+      dict lappend occupied $y [list $x [expr {$x + $width}]]
+      lappend channel_cells $gate
+      incr gate_count
+      set x [expr {$x + $width}]
+    }
+  }
+}
+puts "changed-bit array: $gate_count gates beside their bits"
+
 # scan chains
 # the scan stage stitched the chains on the initial placement, before the channel registers and
 # the changed-bit array were laid out, so the scan nets of those flops ran to neighbours far
