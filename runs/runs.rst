@@ -154,6 +154,24 @@ utilization of the core.
      - 5,741 (global route)
      - 32,379 (router)
      - 80,419 cells, 58.3%
+   * - placement 12
+     - f3454d0 (flow of ef10fdc)
+     - placement
+     - -4.5
+     - -38
+     - -13.7
+     - 3,969
+     -
+     - 70,097 cells, 54%
+   * - placement 13
+     - f3454d0 (flow of e02a8ac)
+     - placement
+     - -7.2
+     - -22
+     - -12.7
+     - 1,143
+     -
+     - 69,948 cells, 54%
 
 RTL freeze
 ----------
@@ -183,3 +201,5 @@ Records
   the from-leaf pair and then at the west edge
 - `route_trial_3.rst`: placement 11 through the tree, global and detailed
   route, GDS and the whole sign-off, with every miss and the own checks
+- `placement_12_13.rst`: scan chains stitched again from the placement, and
+  each changed bit's own gates beside it
