@@ -20,7 +20,8 @@ release_scan_enable
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
 
 proc extracted {} {
   global platform_dir corners flow_dir kind

@@ -23,7 +23,12 @@ puts "non-default rules taken off $ruled nets"
 # signals and clocks use M2 to M7 and keep out of the M7 bands, whose obstructions the router
 # reads. M8 and M9 carry the supply alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# The margin left for the detailed router is the kit's 25% on M2 to M4, where the pins are, and
+# 10% on M5 to M7. Over the macros only M6 runs east to west, and it held most of the overflow
+# of placement 12's global route (1,836 of 4,820).
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
 
 # the router stops on overflow (GRT-0116). ALLOW_CONGESTION=1 lets a trial go on and write the
 # database over an overflowing route, so that its hot spots can be read. Each rip-up iteration
