@@ -36,6 +36,13 @@ puts "before the $kind round:"
 report_worst_slack $group
 report_tns $group
 
+# port-register clocks, once, on the extracted tree (flow/port_clocks.tcl)
+set clock_nets {}
+if {$kind eq "setup"} {
+  source flow/port_clocks.tcl
+  set clock_nets [balance_port_registers core_clk 15.0 25.0]
+}
+
 # state before repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -84,6 +91,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach name $clock_nets {
+  dict set touched $name [$block findNet $name]
 }
 dict for {name net} $touched {
   set wire [$net getWire]
