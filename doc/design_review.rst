@@ -86,8 +86,9 @@ First review
      - Estimate corrected; logic cells of the first synthesis are compared
        with 48,000, and the count after the clock tree is recorded.
      - first synthesis record, route trial 1 (80,171 cells and 4,886 hold
-       buffers after the tree) and route trial 3 (79,808 cells and 4,247
-       hold buffers after the tree, 80,419 cells routed)
+       buffers after the tree), route trial 3 (79,808 cells and 4,247
+       hold buffers after the tree, 80,419 cells routed) and route trial 4
+       (80,981 cells and 8,694 hold buffers after the tree)
    * - R9
      - Counters, AXI, self-test, changed bits and west-edge logic crowd the
        west of the block while the east is a quarter full.
@@ -96,7 +97,9 @@ First review
        bus.
      - placement 8 layout picture; route trial 3, whose router violations
        lie four fifths west of x = 48 um (changed-bit array and leaf-table
-       pairs): the west is still the block's crowded side
+       pairs); placements 12 and 13 and route trial 4, whose global-route
+       overflow (141) lies wholly west of x = 48 um: the west is still the
+       block's crowded side
 
 Second review
 -------------

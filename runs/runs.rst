@@ -172,6 +172,15 @@ utilization of the core.
      - 1,143
      -
      - 69,948 cells, 54%
+   * - route trial 4 (placement 13)
+     - f3454d0 (flow of 1bc33ba)
+     - detailed route (7 rounds when recorded)
+     - -267 (global route, after repair)
+     - -1,626
+     - -38 (AXI, both corners)
+     - 141 (global route)
+     - 394 (router, round 7)
+     - 82,154 cells, 59%
 
 RTL freeze
 ----------
@@ -203,3 +212,5 @@ Records
   route, GDS and the whole sign-off, with every miss and the own checks
 - `placement_12_13.rst`: scan chains stitched again from the placement, and
   each changed bit's own gates beside it
+- `route_trial_4.rst`: placement 13 through the tree, a global route that
+  overflows by 141, and the detailed route's rounds
