@@ -78,6 +78,20 @@ setup from -296 ps (2,975 endpoints) to +0.02 ps; hold repair added 31
 buffers. After the last incremental route the stage's own report read setup
 -267 ps at ``u_leaf_tables.leaf_table[0].forward_data3[1][1]/D`` (TNS
 -1.6 ns) and hold -38 ps (AXI, both corners loaded); 82,154 cells, 59%.
+That path starts at an age bit of the leaf tables, whose read inverter drives
+a long net (``grt_timing.txt``)::
+
+    509.08 ^ u_leaf_tables.age_bits[1544]/CLK
+     1.87 fF  582.42 v u_leaf_tables.age_bits[1544]/QN
+    39.45 fF  slew 637.91  798.89 ^ _071521_/Y (INVx1_ASAP7_75t_R)
+     4.52 fF  1108.49 ^ _071522_/Y (AO32x1_ASAP7_75t_R)
+    ...       1510.99 ^ u_leaf_tables.leaf_table[0].forward_data3[1][1]/D
+    required 1244.30, slack -266.69
+
+The age bits (2,048 flops, one clock gate a row, like the changed bits) are
+spread by global placement from the south-west corner to x = 128 um, and
+their row clocks and enables are among the nets named in the remaining
+overflow.
 
 Detailed route
 --------------
@@ -116,13 +130,58 @@ fill and GDS). Violations at the end of each round:
    * - 7
      - 394
      - 3.3
+   * - 8
+     - 392
+     - 4.2
+   * - 9
+     - 320
+     - 5.2
+   * - 10
+     - 236
+     - 5.0
+   * - 11
+     - 123
+     - 5.4
+   * - 12
+     - 97
+     - 6.2
+   * - 13
+     - 59
+     - 4.1
+   * - 14
+     - 59
+     - 4.7
+   * - 15
+     - 56
+     - 4.5
+   * - 16
+     - 56
+     - 4.0
+   * - 17
+     - 58
+     - 6.1
+   * - 18
+     - 50
+     - 2.2
+   * - 19
+     - 50
+     - 2.4
+   * - 20
+     - 46
+     - 1.6
+   * - 21
+     - 46
+     - 1.7
 
 Route trial 3 ended its two rounds at 70,962 and 32,379. Here round 0 began
-with half as many, and rounds 3 and 4 cut them to a few hundred, but from
-round 5 on the count falls by only a few per cent a round. The router
-reports where the violations lie only when it stops, so their place is not
-known yet. The route was still running when this record was written, and no
-database of it has reached fill, GDS or sign-off.
+with half as many, and rounds 3 and 4 cut them to a few hundred. From round 5
+on the count stalls for a few rounds and then falls again (394 to 392, then
+320, 236, 123), and from round 13 it has stayed between 46 and 59. The rounds
+take 2 to 6 minutes with 1 to 3 threads busy, since few regions are left to
+repair. The router reports where the violations lie only when it stops, so
+their place is not known yet. The route was still running (round 22) when
+this record was written, and no database of it has reached fill, GDS or
+sign-off.
 
 Not yet run on this route: the timing ECO (setup at SS, then hold at FF),
 fill and GDS, the whole sign-off and the own checks. Route trial 3 remains
