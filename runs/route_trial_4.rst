@@ -172,14 +172,33 @@ fill and GDS). Violations at the end of each round:
    * - 21
      - 46
      - 1.7
+   * - 22
+     - 18
+     -
+   * - 23
+     - 18
+     -
+   * - 24
+     - 13
+     -
+   * - 25
+     - 13
+     -
+   * - 26
+     - 12
+     -
+   * - 27
+     - 12
+     -
 
 Route trial 3 ended its two rounds at 70,962 and 32,379. Here round 0 began
 with half as many, and rounds 3 and 4 cut them to a few hundred. From round 5
 on the count stalls for a few rounds and then falls again (394 to 392, then
-320, 236, 123), and from round 13 it has stayed between 46 and 59. The rounds
+320, 236, 123), stays between 46 and 59 from round 13 to 21, and falls to
+18, 13 and 12 by round 27. The rounds
 take 2 to 6 minutes with 1 to 3 threads busy, since few regions are left to
 repair. The router reports where the violations lie only when it stops, so
-their place is not known yet. The route was still running (round 22) when
+their place is not known yet. The route was still running (round 28) when
 this record was written, and no database of it has reached fill, GDS or
 sign-off.
 

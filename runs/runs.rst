@@ -174,12 +174,12 @@ utilization of the core.
      - 69,948 cells, 54%
    * - route trial 4 (placement 13)
      - f3454d0 (flow of 1bc33ba)
-     - detailed route (22 rounds when recorded)
+     - detailed route (28 rounds when recorded)
      - -267 (global route, after repair)
      - -1,626
      - -38 (AXI, both corners)
      - 141 (global route)
-     - 46 (router, round 21)
+     - 12 (router, round 27)
      - 82,154 cells, 59%
 
 RTL freeze

@@ -18,8 +18,8 @@ routing, fill, GDS and the whole sign-off in both modes: SIGNOFF FAIL, with
 every miss listed in `signoff/pending`. Route trial 4 took placement 13, whose
 scan chains are stitched from the placement and whose changed bits have their
 own gates beside them, through the tree and a global route that overflows by
-141 (5,741 in trial 3); its detailed route was at 46 violations after
-22 rounds, and still running, when these records were written. The bench figures come from
+141 (5,741 in trial 3); its detailed route was at 12 violations after
+28 rounds, and still running, when these records were written. The bench figures come from
 commit `f3454d0` (the frozen RTL); the sign-off figures from route trial 3
 (RTL `f3454d0`, placement flow of `88d355e`, later stages and the sign-off
 configuration of `2a0742f`); the placement and global-route figures of this
@@ -32,7 +32,7 @@ behind each figure.
 | latency, descriptor in to decision out | at most 8 cycles | 6 cycles (bench) | met |
 | core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | -547 ps on the broken route of trial 3 (sign-off); trial 4: -7.2 ps at placement 13, -5.4 ps after its tree, +0.02 ps after repair on the global route, -267 ps at one path after its last incremental route | open |
 | hold at FF | WNS >= 0 | -68 ps on trial 3 (sign-off, 439 endpoints) | open |
-| routing | no overflow, no DRC | trial 4: global route overflows by 141; 46 router violations after 22 detailed-route rounds (33,658 after the first), route still running | open |
+| routing | no overflow, no DRC | trial 4: global route overflows by 141; 12 router violations after 28 detailed-route rounds (33,658 after the first), route still running | open |
 | port-register skew, clock slew | within 30 ps; 60 ps at TT | trial 3: 126 ps at SS (own check), 81 ps against sign-off's 44; 108 ps at TT on 27 pins | open |
 | SLVT share | at most 25% | 0.7% on the routed database of trial 3 (own check); 1.3% after trial 4's global route | met so far |
 | clock-gated flip-flops | at least 80% | 94.6% on the routed database of trial 3 (own check) | met so far |
