@@ -103,8 +103,39 @@ dict for {name net} $touched {
 }
 utl::report "ECO $kind: $changed cells new, resized or moved; [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $reports/eco_${kind}_drc.rpt \
-  -droute_end_iter 20 -verbose 1
+# the router can stop on a pin without an access point (DRT-1231), on a net that the round did
+# not touch. The nets of that pin's cell then lose their wires too and the route runs again, at
+# most four times; any other error, or a fifth stop, ends the round.
+proc route_round {drc} {
+  global block
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $drc -droute_end_iter 20 -verbose 1} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {!$failed} {
+      return
+    }
+    if {$message ne "DRT-1231" || $attempt == 5 ||
+        ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
+      error "detailed route of the ECO stopped: $message"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "detailed route of the ECO stopped on a pin of $name, which is not in the block"
+    }
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    utl::report "DRT-1231 on $name: $count of its nets lose their wires; route again ($attempt)"
+  }
+}
+route_round $reports/eco_${kind}_drc.rpt
 check_placement -verbose
 set violations 0
 if {[file exists $reports/eco_${kind}_drc.rpt]} {
