@@ -375,6 +375,79 @@ dict for {row_index flops} $array_rows {
 }
 puts "changed-bit array: $gate_count gates beside their bits"
 
+# first-level read gates
+# the gates that read a changed bit (its QN, or its own inverter) and are not the bit's own gates
+# are the first level of each column's read tree. Global placement put about 300 of them east of
+# the array (route trial 4: 723 bit-to-gate connections ended east of x = 40 um), and the
+# array's east half overflowed horizontally on M2, M4 and M6 at global route. Each such gate is
+# fixed at the centre of the bits that it reads, in the first free place of the nearest rows,
+# so that its wires run along the bits' column.
+set read_gates [dict create]
+dict for {row_index flops} $array_rows {
+  foreach flop $flops {
+    set nets [list [[$flop findITerm QN] getNet]]
+    foreach iterm [[lindex $nets 0] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match INV* [[$inst getMaster] getName]] &&
+          [$inst getPlacementStatus] eq "FIRM"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![own_gate $inst] || [string match ICG* [[$inst getMaster] getName]]} continue
+        dict lappend read_gates [$inst getName] $flop
+      }
+    }
+  }
+}
+set array_top [expr {$array_y + $array_height}]
+set read_count 0
+dict for {name flops} $read_gates {
+  set gate [$block findInst $name]
+  set xs 0
+  set ys 0
+  foreach flop $flops {
+    set box [$flop getBBox]
+    incr xs [$box xMax]
+    incr ys [$box yMin]
+  }
+  set target_x [expr {$xs / [llength $flops]}]
+  set target_y [expr {$ys / [llength $flops]}]
+  set target_y [expr {$array_y + (($target_y - $array_y) / $row_height) * $row_height}]
+  set width [[$gate getMaster] getWidth]
+  set done 0
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set y [expr {$target_y + $step * $row_height}]
+    if {$y < $array_y || $y >= $array_top || ![dict exists $rows_by_y $y]} continue
+    set x [expr {$target_x + ($site - $target_x % $site) % $site}]
+    set blocked 1
+    while {$blocked} {
+      set blocked 0
+      foreach span [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}] {
+        lassign $span low high
+        if {$x < $high && $x + $width > $low} {
+          set x [expr {$high + ($site - $high % $site) % $site}]
+          set blocked 1
+        }
+      }
+    }
+    if {$x + $width > $array_east || $x - $target_x > 3 * $dbu} continue
+    set row [dict get $rows_by_y $y]
+    $gate setOrient [$row getOrient]
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    dict lappend occupied $y [list $x [expr {$x + $width}]]
+    lappend channel_cells $gate
+    incr read_count
+    set done 1
+    break
+  }
+}
+puts "changed-bit array: $read_count of [dict size $read_gates] first-level read gates at their bits"
+
 # scan chains
 # the scan stage stitched the chains on the initial placement, before the channel registers and
 # the changed-bit array were laid out, so the scan nets of those flops ran to neighbours far
