@@ -28,7 +28,8 @@ own-checks: check-floorplan check-floorplan-final check-scan-shift check-reset-x
   check-port-skew check-clock-slew check-ir
 
 own-checks-selftest: check-floorplan-selftest check-scan-shift-selftest check-reset-x-selftest \
-  check-cell-mix-selftest check-port-skew-selftest check-clock-slew-selftest check-ir-selftest
+  check-cell-mix-selftest check-port-skew-selftest check-clock-slew-selftest check-ir-selftest \
+  check-restitch
 
 # Runs check $(1) as the command $(2) with its log $(3), shows its verdict lines, and fails unless
 # it ends in PASS with no FAIL. A check that stops without a verdict fails too.
@@ -152,3 +153,13 @@ check-ir:
 check-ir-selftest:
 	@mkdir -p $(CHECK_DIR)
 	@$(call expect_failure,ir_report,python3 scripts/checks/ir_report.py --signoff tests/cases/ir_drop --kit-libs $(KIT_LIBS),$(CHECK_DIR)/ir_selftest.log,'^FAIL ir VDD: .*21.25 mV scaled')
+
+# scan restitching (flow/chains.tcl)
+# on the scan database, the last flop of chain 0 gets a buffer shared by the chain's scan-out
+# buffer and one functional load, and changes place with its chain's first flop; restitching
+# must leave that load on its flop. restitch_chains stops on any functional connection that it
+# changes (with the tail walk of b7df319 and earlier it changed this one).
+.PHONY: check-restitch
+check-restitch: $(FLOW_DIR)/scan.odb
+	@mkdir -p $(CHECK_DIR)/restitch
+	@$(call run_check,restitch,CHECK_ODB=$< $(OPENROAD_CHECK) scripts/restitch_selftest.tcl,$(CHECK_DIR)/restitch/selftest.log)

@@ -130,11 +130,51 @@ proc write_chains {file_name orders generator} {
   close $report
 }
 
+# The source of every input pin other than a scan input, and of every output port other than a
+# scan output, followed back through buffers: restitching must leave each of them as it was.
+proc effective_source {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        return "port [$bterm getName]"
+      }
+      return "undriven [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "a chain of 64 buffers ends at [$net getName]"
+}
+proc functional_sources {block} {
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} continue
+      dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" [effective_source [$iterm getNet]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+    dict set sources "port [$bterm getName]" [effective_source [$bterm getNet]]
+  }
+  return $sources
+}
+
 # The chains keep their ports: the net into the first scan input of each chain stays, and so
 # does the load that takes its last scan output (the scan_out buffer). Every scan input is
 # connected afresh in the order that the flops' present locations give. A buffer left without
 # loads is removed.
 proc restitch_chains {block chains} {
+  set sources [functional_sources $block]
   set heads {}
   set tails {}
   for {set chain 0} {$chain < $chains} {incr chain} {
@@ -161,12 +201,22 @@ proc restitch_chains {block chains} {
     }
     lappend heads $head
 
+    # the walk back from the port passes only buffers that drive nothing else. Placement repair
+    # can buffer the last flop's output for its functional loads too; such a shared buffer stays
+    # with the old flop, and the chain's tail is the input of the buffer after it.
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set tail ""
     while {1} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || $driver eq ""} {
         error "scan_out\[$chain\] has no driving cell"
+      }
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      if {$loads > 1} {
+        if {$tail eq ""} {
+          error "scan_out\[$chain\] shares its net with other loads"
+        }
+        break
       }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
@@ -221,5 +271,16 @@ proc restitch_chains {block chains} {
     }
   }
   puts "restitched [llength $flops] flops in $chains chains, [llength $heads] heads kept, $removed buffers removed"
+  set after [functional_sources $block]
+  set changed {}
+  dict for {pin source} $after {
+    if {![dict exists $sources $pin] || [dict get $sources $pin] ne $source} {
+      lappend changed "$pin from [expr {[dict exists $sources $pin] ? [dict get $sources $pin] : "nothing"}] to $source"
+    }
+  }
+  if {[llength $changed] || [dict size $sources] != [dict size $after]} {
+    error "restitching changed [llength $changed] functional connections: [lrange $changed 0 4]"
+  }
+  puts "restitching kept the sources of [dict size $after] functional pins"
   return $orders
 }
