@@ -88,7 +88,8 @@ First review
      - first synthesis record, route trial 1 (80,171 cells and 4,886 hold
        buffers after the tree), route trial 3 (79,808 cells and 4,247
        hold buffers after the tree, 80,419 cells routed) and route trial 4
-       (80,981 cells and 8,694 hold buffers after the tree)
+       (80,981 cells and 8,694 hold buffers after the tree, 82,154 cells
+       routed)
    * - R9
      - Counters, AXI, self-test, changed bits and west-edge logic crowd the
        west of the block while the east is a quarter full.
@@ -98,8 +99,10 @@ First review
      - placement 8 layout picture; route trial 3, whose router violations
        lie four fifths west of x = 48 um (changed-bit array and leaf-table
        pairs); placements 12 and 13 and route trial 4, whose global-route
-       overflow (141) lies wholly west of x = 48 um: the west is still the
-       block's crowded side
+       overflow (141) lies wholly west of x = 48 um, and whose nine
+       detailed-route violations lie between x = 33 and 38 um; placement 14,
+       whose global route overflows by 76, all west of x = 48 um: the west is
+       still the block's crowded side
 
 Second review
 -------------

@@ -173,14 +173,23 @@ utilization of the core.
      -
      - 69,948 cells, 54%
    * - route trial 4 (placement 13)
-     - f3454d0 (flow of 1bc33ba)
-     - detailed route (28 rounds when recorded)
-     - -267 (global route, after repair)
-     - -1,626
-     - -38 (AXI, both corners)
+     - f3454d0 (flow of 476f4de)
+     - whole sign-off without timing ECO (SIGNOFF FAIL)
+     - -356 (sign-off, SS)
+     - -17,730 (sign-off, 672 endpoints)
+     - -25.4 (sign-off, FF)
      - 141 (global route)
-     - 12 (router, round 27)
+     - 9 (router, round 29); drc M7.W.2 28
      - 82,154 cells, 59%
+   * - placement 14
+     - f3454d0 (flow of b7df319)
+     - global route
+     - -2.7 (placement); -193 (global route, after repair)
+     - -13 (placement)
+     - -9.8 (placement); -76 (global route, AXI, both corners)
+     - 679 (estimate); 76 (global route)
+     -
+     - 70,192 cells, 54% (placement)
 
 RTL freeze
 ----------
@@ -213,4 +222,7 @@ Records
 - `placement_12_13.rst`: scan chains stitched again from the placement, and
   each changed bit's own gates beside it
 - `route_trial_4.rst`: placement 13 through the tree, a global route that
-  overflows by 141, and the detailed route's rounds
+  overflows by 141, a detailed route with 9 violations, fill, GDS and the
+  whole sign-off; the scan-restitching fault that it found
+- `placement_14.rst`: the changed-bit array's first-level read gates at their
+  bits

@@ -8,37 +8,38 @@ egress descriptor whose spine-folded metric and piggybacked feedback update
 its leaf tables. It is a flat ASAP7 block at 1.125 GHz with twelve 1R1W
 register-file macros, placed eight times by the chip top.
 
-![routed layout of route trial 3, M2 to M7](runs/route_trial_3.png)
+![routed layout of route trial 4, M2 to M7](runs/route_trial_4.png)
 
-![placement 13, the placement of route trial 4](runs/placement.png)
+![placement 14: the changed-bit array at the west edge, with its first-level read gates among its bits](runs/placement.png)
 
-The block is **not signed off**. Its first full pass, route trial 3, took
-placement 11 through the clock tree, global route, two rounds of detailed
-routing, fill, GDS and the whole sign-off in both modes: SIGNOFF FAIL, with
-every miss listed in `signoff/pending`. Route trial 4 took placement 13, whose
-scan chains are stitched from the placement and whose changed bits have their
-own gates beside them, through the tree and a global route that overflows by
-141 (5,741 in trial 3); its detailed route was at 12 violations after
-28 rounds, and still running, when these records were written. The bench figures come from
-commit `f3454d0` (the frozen RTL); the sign-off figures from route trial 3
-(RTL `f3454d0`, placement flow of `88d355e`, later stages and the sign-off
-configuration of `2a0742f`); the placement and global-route figures of this
-table from route trial 4 (flow of `35958a8`). `runs/runs.rst` gives the run
-behind each figure.
+The block is **not signed off**. Route trial 4 took placement 13 through the
+clock tree, a global route that overflows by 141, a detailed route that
+ended with 9 violations, fill, GDS and the whole sign-off in both modes,
+without a timing ECO: SIGNOFF FAIL, with every miss listed in
+`signoff/pending`. That run found a fault in the flow: restitching the scan
+chains after global placement moved the functional loads of shared buffers
+at the chains' tails to other flops, so every database of route trial 4 is
+not equivalent to its synthesised netlist (145 registers). It is fixed in
+`70a7ebf`, which no routed database has yet. Placement 14 (`b7df319`) fixes
+the changed-bit array's read gates at their bits and brings the global
+route's overflow to 76. The bench figures come from commit `f3454d0` (the
+frozen RTL); the sign-off figures from route trial 4 (RTL `f3454d0`, flow of
+`476f4de`, sign-off configuration of `b7df319`); `runs/runs.rst` gives the
+run behind each figure.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| ingress and egress rate, sustained workload | 100% | 100% and 100% (bench, `test=workload`; sign-off of route trial 3) | met |
+| ingress and egress rate, sustained workload | 100% | 100% and 100% (bench, `test=workload`, on the RTL); the final netlist of route trial 4 fails the workload (restitching fault) | met on the RTL |
 | latency, descriptor in to decision out | at most 8 cycles | 6 cycles (bench) | met |
-| core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | -547 ps on the broken route of trial 3 (sign-off); trial 4: -7.2 ps at placement 13, -5.4 ps after its tree, +0.02 ps after repair on the global route, -267 ps at one path after its last incremental route | open |
-| hold at FF | WNS >= 0 | -68 ps on trial 3 (sign-off, 439 endpoints) | open |
-| routing | no overflow, no DRC | trial 4: global route overflows by 141; 12 router violations after 28 detailed-route rounds (33,658 after the first), route still running | open |
-| port-register skew, clock slew | within 30 ps; 60 ps at TT | trial 3: 126 ps at SS (own check), 81 ps against sign-off's 44; 108 ps at TT on 27 pins | open |
-| SLVT share | at most 25% | 0.7% on the routed database of trial 3 (own check); 1.3% after trial 4's global route | met so far |
-| clock-gated flip-flops | at least 80% | 94.6% on the routed database of trial 3 (own check) | met so far |
-| static IR drop at 1.25 x peak power | 3% (19 mV) per rail | not measured: sign-off's power run stopped on trial 3, whose registers bore their ports' names (renamed from `a022923`) | open |
-| outline | 1.5:1 at 52% | 189.648 x 126.360 um, frozen at `f3454d0`; 58.3% after routing trial 3, 59% after trial 4's global route | frozen |
-| cells | about 48,000 (ceiling 96,000); revised estimate 54,000 | 62,647 logic cells at synthesis, 82,154 cells after trial 4's global route | see `doc/specification.rst`, Size |
+| core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | -356 ps at SS on route trial 4 without timing ECO (sign-off, 672 endpoints; one age-bit read net with a 0.80 ns slew); met at TT and FF. The ECO's setup round reached +0.05 ps on its estimate before its detailed route was stopped | open |
+| hold at FF | WNS >= 0 | -25.4 ps at FF on route trial 4 without ECO (sign-off, 58 age-bit scan-shift endpoints) | open |
+| routing | no overflow, no DRC | route trial 4: global route overflows by 141 (placement 14: 76); 9 router violations after 30 rounds, 3 LVS shorts, 28 M7.W.2 markers | open |
+| port-register skew, clock slew | within 30 ps; 60 ps at TT | route trial 4: 81.5 ps spread at SS (own check), 47.9 ps from the mean against sign-off's 44.4 (1 of 599); 242 ps at TT on 50 age-bit clock pins | open |
+| SLVT share | at most 25% | 1.3% on the routed database of route trial 4 (own check) | met so far |
+| clock-gated flip-flops | at least 80% | 94.6% on the routed database of route trial 4 (own check) | met so far |
+| static IR drop at 1.25 x peak power | 3% (19 mV) per rail | not measured: sign-off's power run stops when the workload fails on route trial 4's final netlist (the restitching fault) | open |
+| outline | 1.5:1 at 52% | 189.648 x 126.360 um, frozen at `f3454d0`; 59% after routing trial 4 | frozen |
+| cells | about 48,000 (ceiling 96,000); revised estimate 54,000 | 62,647 logic cells at synthesis, 82,154 cells after trial 4's detailed route | see `doc/specification.rst`, Size |
 
 ## Status
 
@@ -47,10 +48,11 @@ full size, testbench (all ten runs pass under `signoff run --only
 lock,design,bench`), coverage (100% of lines, 99.7% of branches) and mutants
 (both pass, and both run in CI), constraints of both modes, the flow through
 placement, the project's own checks with their self-tests. On the routed
-database of route trial 3 sign-off passes frozen, placement, macros, grid,
-antenna, corners, crossings, equivalence, gate simulation and RTL, and the own
-checks pass the floorplan, the scan shift through all 16 chains of the final
-netlist, the four-state reset run, the SLVT and clock-gated shares.
+database of route trial 4 sign-off passes placement, size, grid, design,
+crossings, corners, bench, macros, coverage, mutants, constrained,
+exceptions, sdc, structure and parasitics, and the own checks pass the
+floorplan, the scan shift through all 16 chains of the final netlist, the
+four-state reset run, the SLVT and clock-gated shares.
 
 RTL freeze: the RTL is frozen at `f3454d0`. The outline that the
 specification's utilization gives from its scan netlist (8,944.8 um2 of
@@ -58,24 +60,22 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 189.648 x 126.360 um (23,963.9 um2) with a core of 187.488 x 124.200 um, and
 `flow/outline.tcl` holds it.
 
-Open (each in `signoff/pending` with its figure): routing, whose global
-route still overflows by 141 in the changed-bit array and over the west
-macros of the leaf-table pairs, and whose detailed route has not been brought
-to zero violations (`runs/route_trial_4.rst`); with it DRC, LVS shorts,
-electrical limits and setup, measured only on the broken route of trial 3;
-hold at all corners; port-register skew and clock slew; parasitics, power and
-the IR drop. Changes since route trial 3 that no sign-off run has judged yet:
-the registers that drive output ports are renamed (the cause of the
-parasitics, power and IR stops), the 169 unread inputs and 2 constant
-response bits are listed as allowed, tree leaves are held within 20 um for
-clock slew, and the timing ECO (`flow/eco.tcl`) moves port registers to
-leaves clocked near the mean. The timing ECO stage has run only up to its
-detailed route, on trial 3's database. The four-state reset simulation runs
-on the design as Yosys reads it, because Icarus cannot parse two RTL files.
-Two mutants survive: an inverted write clock on one leaf-table macro, which
-no output shows because the design forwards every bit written on a read edge,
-and bit 18 of a path counter, which no short run reaches. The Makefile
-rebuilds a stage when an input's date is newer, not its content.
+Open (each in `signoff/pending` with its figure): routing (global-route
+overflow 141 on placement 13 and 76 on placement 14, 9 detailed-route
+violations, 3 shorts, 28 M7 width markers); equivalence, RTL, gate-level
+simulation, power and IR, all stopped by the scan-restitching fault (fixed in
+`70a7ebf`, `make check-restitch`); setup and slew on one age-bit read net and
+hold, without the timing ECO (`flow/eco.tcl`), whose setup round has run to
+its detailed route and whose hold round has not run; port-register skew and
+the age bits' clock slew. The leaf tables' 2,048 age bits are spread by
+global placement from the south-west corner to x = 128 um; they carry the
+worst setup path, the clock-slew misses and part of the remaining overflow.
+The four-state reset simulation runs on the design as Yosys reads it,
+because Icarus cannot parse two RTL files. Two mutants survive: an inverted
+write clock on one leaf-table macro, which no output shows because the design
+forwards every bit written on a read edge, and bit 18 of a path counter,
+which no short run reaches. The Makefile rebuilds a stage when an input's
+date is newer, not its content. `make signoff` has not run end to end.
 
 ## Use
 
@@ -86,11 +86,11 @@ is the project's sign-off. The ASAP7 platform is read where it is installed
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the flow through placement (without timing weights or timing repair), the early sign-off of constraints and taps, and the floorplan check with its self-test (26 minutes on four threads for commit `1bc33ba` on a clean clone with an empty HOME, beside a detailed route on 14 threads, against an aim of 20) |
+| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the flow through placement (without timing weights or timing repair), the early sign-off of constraints and taps, and the floorplan check with its self-test (25.6 minutes on four threads for commit `b7df319` on a clean clone with an empty HOME, beside a detailed route, against an aim of 20) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement (with the scan chains stitched again from it), placement repair |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree, global route with repair, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session), fill, views and GDS |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own checks (not yet run end to end: route trial 3 ran its stages one by one, and the detailed route stops on its violations unless `ALLOW_DRC=1`) |
-| `make own-checks` | the project's own checks; `make own-checks-selftest` shows each failing on a bad input |
+| `make own-checks` | the project's own checks; `make own-checks-selftest` shows each failing on a bad input, and runs `check-restitch`, the scan-restitching case |
 
 `build/` holds every result and is not committed.
 
