@@ -36,8 +36,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # one VDD and one VSS strap sit in the middle of each free stretch between two bands, so the M7
-# pitch is the band period.
-set m7_width 0.8
+# pitch is the band period. The kit's M7 is at most 0.64 um wide (M7.W.2; route trial 4's 0.8 um
+# straps broke it 28 times in sign-off's drc), so the straps are 0.544 um.
+set m7_width 0.544
 set m7_spacing 1.0
 set free_start [lindex $bands 0 1]
 set free_middle [expr {($free_start + [lindex $bands 1 0]) / 2.0}]
