@@ -190,6 +190,15 @@ utilization of the core.
      - 679 (estimate); 76 (global route)
      -
      - 70,192 cells, 54% (placement)
+   * - placement 15
+     - f3454d0 (flow of 70a7ebf)
+     - placement (equivalence passes)
+     - -2.7
+     - -13
+     - -9.8
+     - 675 (estimate)
+     -
+     - 70,191 cells, 54%
 
 RTL freeze
 ----------
@@ -226,3 +235,5 @@ Records
   whole sign-off; the scan-restitching fault that it found
 - `placement_14.rst`: the changed-bit array's first-level read gates at their
   bits
+- `placement_15.rst`: placement 14 with the restitching fault fixed, and its
+  equivalence

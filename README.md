@@ -20,7 +20,8 @@ without a timing ECO: SIGNOFF FAIL, with every miss listed in
 chains after global placement moved the functional loads of shared buffers
 at the chains' tails to other flops, so every database of route trial 4 is
 not equivalent to its synthesised netlist (145 registers). It is fixed in
-`70a7ebf`, which no routed database has yet. Placement 14 (`b7df319`) fixes
+`70a7ebf`: placement 15, with the fix, passes equivalence at placement, and
+no routed database has it yet. Placement 14 (`b7df319`) fixes
 the changed-bit array's read gates at their bits and brings the global
 route's overflow to 76. The bench figures come from commit `f3454d0` (the
 frozen RTL); the sign-off figures from route trial 4 (RTL `f3454d0`, flow of
