@@ -45,3 +45,25 @@ Estimated overflow by 16 um tile::
     32   0   167     2     0
     16   0    13   171     2
      0   0     0    80     1
+
+The tree (flow of ``70a7ebf``, 8 threads): setup -3.3 ps at SS (TNS -13),
+hold -64.9 ps with both corners loaded (``core_clk``: -54.5 ps at an age-bit
+scan input), 7,433 hold buffers and 2,310 clock buffers, 79,980 cells, 58%,
+SLVT 1.1%.
+
+Global route (25% margin on M2 to M4, 10% on M5 to M7, 30 rounds, 8
+threads): overflow 49 (placement 14: 76), all west of x = 48 um::
+
+         0    16    32
+    80   0     4     0
+    64   0     4     0
+    48   0    16     0
+    32   0    17     0
+    16   0     3     5
+
+    M2 52.04% 23, M3 51.49% 1, M4 41.66% 11, M5 26.76% 0, M6 33.40% 13,
+    M7 11.95% 1; total usage 38.46%, wirelength 845,120 um
+
+The nets named are again the changed bits' row enables and the age bits' row
+clocks and enables, among the array's own nets. The repair that follows the
+route was still running when this record was written.

@@ -192,11 +192,11 @@ utilization of the core.
      - 70,192 cells, 54% (placement)
    * - placement 15
      - f3454d0 (flow of 70a7ebf)
-     - placement (equivalence passes)
-     - -2.7
+     - global route (equivalence passes at placement)
+     - -2.7 (placement); -3.3 (tree)
      - -13
-     - -9.8
-     - 675 (estimate)
+     - -9.8 (placement)
+     - 675 (estimate); 49 (global route)
      -
      - 70,191 cells, 54%
 

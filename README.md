@@ -21,7 +21,7 @@ chains after global placement moved the functional loads of shared buffers
 at the chains' tails to other flops, so every database of route trial 4 is
 not equivalent to its synthesised netlist (145 registers). It is fixed in
 `70a7ebf`: placement 15, with the fix, passes equivalence at placement, and
-no routed database has it yet. Placement 14 (`b7df319`) fixes
+its global route overflows by 49; no detail-routed database has the fix yet. Placement 14 (`b7df319`) fixes
 the changed-bit array's read gates at their bits and brings the global
 route's overflow to 76. The bench figures come from commit `f3454d0` (the
 frozen RTL); the sign-off figures from route trial 4 (RTL `f3454d0`, flow of
@@ -34,7 +34,7 @@ run behind each figure.
 | latency, descriptor in to decision out | at most 8 cycles | 6 cycles (bench) | met |
 | core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | -356 ps at SS on route trial 4 without timing ECO (sign-off, 672 endpoints; one age-bit read net with a 0.80 ns slew); met at TT and FF. The ECO's setup round reached +0.05 ps on its estimate before its detailed route was stopped | open |
 | hold at FF | WNS >= 0 | -25.4 ps at FF on route trial 4 without ECO (sign-off, 58 age-bit scan-shift endpoints) | open |
-| routing | no overflow, no DRC | route trial 4: global route overflows by 141 (placement 14: 76); 9 router violations after 30 rounds, 3 LVS shorts, 28 M7.W.2 markers | open |
+| routing | no overflow, no DRC | route trial 4: global route overflows by 141 (placement 14: 76, placement 15: 49); 9 router violations after 30 rounds, 3 LVS shorts, 28 M7.W.2 markers on the 0.8 um M7 power straps (0.544 um from `1324bfc`) | open |
 | port-register skew, clock slew | within 30 ps; 60 ps at TT | route trial 4: 81.5 ps spread at SS (own check), 47.9 ps from the mean against sign-off's 44.4 (1 of 599); 242 ps at TT on 50 age-bit clock pins | open |
 | SLVT share | at most 25% | 1.3% on the routed database of route trial 4 (own check) | met so far |
 | clock-gated flip-flops | at least 80% | 94.6% on the routed database of route trial 4 (own check) | met so far |
@@ -62,7 +62,7 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 `flow/outline.tcl` holds it.
 
 Open (each in `signoff/pending` with its figure): routing (global-route
-overflow 141 on placement 13 and 76 on placement 14, 9 detailed-route
+overflow 141 on placement 13, 76 on placement 14 and 49 on placement 15, 9 detailed-route
 violations, 3 shorts, 28 M7 width markers); equivalence, RTL, gate-level
 simulation, power and IR, all stopped by the scan-restitching fault (fixed in
 `70a7ebf`, `make check-restitch`); setup and slew on one age-bit read net and
@@ -87,7 +87,7 @@ is the project's sign-off. The ASAP7 platform is read where it is installed
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the flow through placement (without timing weights or timing repair), the early sign-off of constraints and taps, and the floorplan check with its self-test (25.6 minutes on four threads for commit `b7df319` on a clean clone with an empty HOME, beside a detailed route, against an aim of 20) |
+| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the flow through placement (without timing weights or timing repair), the early sign-off of constraints and taps, and the floorplan check with its self-test (23.8 minutes on four threads for commit `1324bfc` on a clean clone with an empty HOME, beside a placement on 8 threads, against an aim of 20) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement (with the scan chains stitched again from it), placement repair |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree, global route with repair, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session), fill, views and GDS |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own checks (not yet run end to end: route trial 3 ran its stages one by one, and the detailed route stops on its violations unless `ALLOW_DRC=1`) |
