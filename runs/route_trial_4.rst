@@ -265,7 +265,7 @@ registers are renamed. Misses, each in ``signoff/pending``:
      - 9
    * - drc
      - spacing, bend and width on M4 to M7, V3 (M4.S.2 701 and more)
-     - M7.W.2 28 (x = 24 to 37 um, y = 61 to 63 um): the 0.8 um M7 power straps
+     - M7.W.2 28: every 0.8 um M7 power strap (0.544 um from ``1324bfc``)
    * - lvs shorts
      - 643
      - 3
