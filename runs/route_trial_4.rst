@@ -204,7 +204,7 @@ on the count stalls for a few rounds and then falls again (394 to 392, then
 18, 13 and 12 by round 27. The rounds take 1 to 9 minutes with 1 to 3
 threads busy, since few regions are left to repair.
 
-The first route of this database was lost with its session at round 30 (9
+The first route of this database was stopped at round 30 and lost (9
 violations). The same route was run again from the same global-route
 database on 14 threads with ``DROUTE_ITERATIONS=29``: every round ended with
 the same count as before, and the route stopped after round 29 with 9
