@@ -23,8 +23,25 @@ define openroad
 openroad -exit -no_init -threads $(THREADS) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -20 $(LOG_DIR)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn scan place ir cts grt route eco finish clean-flow
+.PHONY: synth floorplan pdn scan place ir cts grt route eco finish clean-flow FORCE
 .DELETE_ON_ERROR:
+
+# stage stamps
+# each stage's output depends on a stamp that holds the sha256 sums of the stage's inputs and the
+# values of its variables, and that is rewritten only when that text changes, so new file dates alone
+# rebuild nothing. make -n works on copies of the stamps in stamps/dry_run and leaves the real ones
+# alone. It lists the stages whose own inputs changed, but not the stages after them.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+STAMP_DIR := $(FLOW_DIR)/stamps$(if $(DRY_RUN),/dry_run)
+
+define stamp
+mkdir -p $(@D) && { $(foreach name,$(1),echo '$(name)=$($(name))' &&) for file in $(filter-out FORCE,$^); do \
+  if [ -e $$file ]; then sha256sum $$file || exit 1; else echo "missing $$file"; fi; done; } > $@.new && \
+  $(if $(DRY_RUN),{ cp -p $(FLOW_DIR)/stamps/$(@F) $@ 2>/dev/null || rm -f $@; } &&) \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
 
 # libraries
 SLOW_LIB_GROUPS := AO_%VT_SS_nldm_211120 INVBUF_%VT_SS_nldm_220122 OA_%VT_SS_nldm_211120 SIMPLE_%VT_SS_nldm_211120
@@ -37,7 +54,10 @@ $(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 # synthesis
 synth: $(FLOW_DIR)/synth/$(DESIGN).v
 
-$(FLOW_DIR)/synth/$(DESIGN).v: flow/synth.tcl $(RTL_FILES) $(SLOW_LIBS)
+$(STAMP_DIR)/synth: flow/synth.tcl $(RTL_FILES) $(SLOW_LIBS) FORCE
+	+@$(call stamp,RTL_FILES ABC_DELAY_PS)
+
+$(FLOW_DIR)/synth/$(DESIGN).v: $(STAMP_DIR)/synth
 	mkdir -p $(@D) $(LOG_DIR)
 	yosys -q -l $(LOG_DIR)/synth.log -c flow/synth.tcl
 	cat $(FLOW_DIR)/synth/cells.txt
@@ -45,20 +65,30 @@ $(FLOW_DIR)/synth/$(DESIGN).v: flow/synth.tcl $(RTL_FILES) $(SLOW_LIBS)
 # floorplan
 floorplan: $(FLOW_DIR)/floorplan.odb
 
-$(FLOW_DIR)/floorplan.odb: flow/floorplan.tcl flow/pins.tcl flow/setup.tcl $(FLOW_DIR)/synth/$(DESIGN).v
+$(STAMP_DIR)/floorplan: flow/floorplan.tcl flow/pins.tcl $(wildcard flow/outline.tcl) flow/setup.tcl \
+  $(FLOW_DIR)/synth/$(DESIGN).v FORCE
+	+@$(call stamp,THREADS CORNERS OUTLINE)
+
+$(FLOW_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan
 	mkdir -p $(LOG_DIR)
 	$(call openroad,flow/floorplan.tcl,floorplan)
 
 # power grid
 pdn: $(FLOW_DIR)/pdn.odb
 
-$(FLOW_DIR)/pdn.odb: flow/pdn.tcl $(FLOW_DIR)/floorplan.odb
+$(STAMP_DIR)/pdn: flow/pdn.tcl flow/setup.tcl $(FLOW_DIR)/floorplan.odb FORCE
+	+@$(call stamp,THREADS CORNERS)
+
+$(FLOW_DIR)/pdn.odb: $(STAMP_DIR)/pdn
 	$(call openroad,flow/pdn.tcl,pdn)
 
 # scan
 scan: $(FLOW_DIR)/scan.odb
 
-$(FLOW_DIR)/scan.odb: flow/scan.tcl flow/chains.tcl $(FLOW_DIR)/pdn.odb
+$(STAMP_DIR)/scan: flow/scan.tcl flow/chains.tcl flow/setup.tcl $(FLOW_DIR)/pdn.odb FORCE
+	+@$(call stamp,THREADS CORNERS)
+
+$(FLOW_DIR)/scan.odb: $(STAMP_DIR)/scan
 	$(call openroad,flow/scan.tcl,scan)
 
 # placement
@@ -66,10 +96,18 @@ place: $(FLOW_DIR)/place.odb
 
 # global placement ends in a session of its own: repair after the chains were stitched again in
 # the same session crashed in repair_design (placement 12)
-$(FLOW_DIR)/global_place.odb: flow/global_place.tcl flow/chains.tcl $(FLOW_DIR)/scan.odb constraints/leaf_lb_func.sdc
+$(STAMP_DIR)/global_place: flow/global_place.tcl flow/chains.tcl flow/setup.tcl constraints/leaf_lb_func.sdc \
+  $(FLOW_DIR)/scan.odb FORCE
+	+@$(call stamp,THREADS CORNERS PLACE_QUICK)
+
+$(FLOW_DIR)/global_place.odb: $(STAMP_DIR)/global_place
 	$(call openroad,flow/global_place.tcl,global_place)
 
-$(FLOW_DIR)/place.odb: flow/place.tcl $(FLOW_DIR)/global_place.odb constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc
+$(STAMP_DIR)/place: flow/place.tcl flow/setup.tcl constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc \
+  scripts/check_constraints.tcl scripts/layout_image.py $(FLOW_DIR)/global_place.odb FORCE
+	+@$(call stamp,THREADS CORNERS PLACE_QUICK)
+
+$(FLOW_DIR)/place.odb: $(STAMP_DIR)/place
 	$(call openroad,flow/place.tcl,place)
 	MODE=shift ODB=$@ $(call openroad,scripts/check_constraints.tcl,check_shift)
 	klayout -zz -r scripts/layout_image.py -rd boxes=$(FLOW_DIR)/reports/place_boxes.txt \
@@ -82,27 +120,44 @@ ir: $(FLOW_DIR)/place.odb
 # clock tree
 cts: $(FLOW_DIR)/cts.odb
 
-$(FLOW_DIR)/cts.odb: flow/cts.tcl $(FLOW_DIR)/place.odb
+$(STAMP_DIR)/cts: flow/cts.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/place.odb FORCE
+	+@$(call stamp,THREADS CORNERS)
+
+$(FLOW_DIR)/cts.odb: $(STAMP_DIR)/cts
 	$(call openroad,flow/cts.tcl,cts)
 
 # routing
 grt: $(FLOW_DIR)/grt.odb
 
-$(FLOW_DIR)/grt.odb: flow/grt.tcl $(FLOW_DIR)/cts.odb
+$(STAMP_DIR)/grt: flow/grt.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/cts.odb FORCE
+	+@$(call stamp,THREADS CORNERS ALLOW_CONGESTION CONGESTION_ITERATIONS GRT_REPAIR_TIMING)
+
+$(FLOW_DIR)/grt.odb: $(STAMP_DIR)/grt
 	$(call openroad,flow/grt.tcl,grt)
 
 route: $(FLOW_DIR)/route.odb
 
-$(FLOW_DIR)/route.odb: flow/route.tcl $(FLOW_DIR)/grt.odb
+$(STAMP_DIR)/route: flow/route.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/grt.odb FORCE
+	+@$(call stamp,THREADS CORNERS DROUTE_ITERATIONS ALLOW_DRC)
+
+$(FLOW_DIR)/route.odb: $(STAMP_DIR)/route
 	$(call openroad,flow/route.tcl,route)
 
 # timing ECO on the routed database: setup at the slow corner alone, then hold at the fast one
 eco: $(FLOW_DIR)/eco.odb
 
-$(FLOW_DIR)/eco_setup.odb: flow/eco.tcl $(FLOW_DIR)/route.odb
+ECO_FILES := flow/eco.tcl flow/port_clocks.tcl flow/setup.tcl constraints/leaf_lb_func.sdc
+
+$(STAMP_DIR)/eco_setup: $(ECO_FILES) $(FLOW_DIR)/route.odb FORCE
+	+@$(call stamp,THREADS ALLOW_DRC)
+
+$(FLOW_DIR)/eco_setup.odb: $(STAMP_DIR)/eco_setup
 	ECO=setup CORNERS=slow ECO_IN=$(FLOW_DIR)/route.odb ECO_OUT=$@ $(call openroad,flow/eco.tcl,eco_setup)
 
-$(FLOW_DIR)/eco.odb: flow/eco.tcl $(FLOW_DIR)/eco_setup.odb
+$(STAMP_DIR)/eco_hold: $(ECO_FILES) $(FLOW_DIR)/eco_setup.odb FORCE
+	+@$(call stamp,THREADS ALLOW_DRC)
+
+$(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco_hold
 	ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ $(call openroad,flow/eco.tcl,eco_hold)
 
 # fill, views and GDS
@@ -116,12 +171,19 @@ KIT_GDS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gd
 
 finish: $(FINAL_DIR)/$(DESIGN).gds
 
-$(FINAL_DIR)/$(DESIGN).odb: flow/finish.tcl $(FLOW_DIR)/eco.odb
+$(STAMP_DIR)/finish: flow/finish.tcl flow/setup.tcl constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc \
+  $(FLOW_DIR)/eco.odb $(FINISH_IN) FORCE
+	+@$(call stamp,THREADS CORNERS FINISH_IN)
+
+$(FINAL_DIR)/$(DESIGN).odb: $(STAMP_DIR)/finish
 	$(call openroad,flow/finish.tcl,finish)
 	cp constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc $(FINAL_DIR)/
 	cp $(FLOW_DIR)/eco_hold.spef $(FINAL_DIR)/$(DESIGN).spef
 
-$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb
+$(STAMP_DIR)/gds: $(FINAL_DIR)/$(DESIGN).odb FORCE
+	+@$(call stamp,)
+
+$(FINAL_DIR)/$(DESIGN).gds: $(STAMP_DIR)/gds
 	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FINAL_DIR)/klayout_tech.lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FINAL_DIR)/klayout.lyt --lef-files $(FINAL_DIR)/klayout_tech.lef $(KIT_LEFS) \
@@ -133,7 +195,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/pdn $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/logs \
-	  $(FLOW_DIR)/reports $(FLOW_DIR)/final
+	  $(FLOW_DIR)/reports $(FLOW_DIR)/final $(STAMP_DIR)
 
 # tests and sign-off
 SIGNOFF_CONFIG := signoff/leaf_lb.toml

@@ -75,8 +75,7 @@ The four-state reset simulation runs on the design as Yosys reads it,
 because Icarus cannot parse two RTL files. Two mutants survive: an inverted
 write clock on one leaf-table macro, which no output shows because the design
 forwards every bit written on a read edge, and bit 18 of a path counter,
-which no short run reaches. The Makefile rebuilds a stage when an input's
-date is newer, not its content. `make signoff` has not run end to end.
+which no short run reaches. `make signoff` has not run end to end.
 
 ## Use
 
@@ -92,6 +91,12 @@ is the project's sign-off. The ASAP7 platform is read where it is installed
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree, global route with repair, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session), fill, views and GDS |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own checks (not yet run end to end: route trial 3 ran its stages one by one, and the detailed route stops on its violations unless `ALLOW_DRC=1`) |
 | `make own-checks` | the project's own checks; `make own-checks-selftest` shows each failing on a bad input, and runs `check-restitch`, the scan-restitching case |
+
+Make redoes a stage when the content of its scripts, constraints or input
+databases changes, or a variable that it reads (such as `THREADS`, `OUTLINE`
+or `PLACE_QUICK`). New file dates alone rebuild nothing. A stage's database
+is held while later stages are made by naming it with `-o` (for example
+`make -o build/flow/cts.odb route`).
 
 `build/` holds every result and is not committed.
 
