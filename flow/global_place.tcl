@@ -259,6 +259,33 @@ foreach inst [$block getInsts] {
     dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
+# free place in a row
+# the first site at or east of x where a cell of the given width overlaps no fixed cell
+proc free_x {x y width} {
+  global occupied site
+  set x [expr {$x + ($site - $x % $site) % $site}]
+  set blocked 1
+  while {$blocked} {
+    set blocked 0
+    foreach span [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}] {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set x [expr {$high + ($site - $high % $site) % $site}]
+        set blocked 1
+      }
+    }
+  }
+  return $x
+}
+proc fix_cell {cell x y} {
+  global occupied rows_by_y channel_cells
+  $cell setOrient [[dict get $rows_by_y $y] getOrient]
+  $cell setLocation $x $y
+  $cell setPlacementStatus FIRM
+  dict lappend occupied $y [list $x [expr {$x + [[$cell getMaster] getWidth]}]]
+  lappend channel_cells $cell
+}
+
 set array_cells 0
 set pitch [expr {($array_east - $array_west) / $bits_per_row}]
 foreach row_index [lsort -integer [dict keys $array_rows]] {
@@ -268,26 +295,9 @@ foreach row_index [lsort -integer [dict keys $array_rows]] {
     if {![dict exists $rows_by_y $y]} {
       error "no placement row at [expr {$y / double($dbu)}] um for changed-bit row $row_index"
     }
-    set row [dict get $rows_by_y $y]
-    set width [[$flop getMaster] getWidth]
     set x [expr {$array_west + ($bit % $bits_per_row) * $pitch}]
-    set x [expr {$x - $x % $site}]
-    set blocked 1
-    while {$blocked} {
-      set blocked 0
-      foreach span [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}] {
-        lassign $span low high
-        if {$x < $high && $x + $width > $low} {
-          set x [expr {$high + ($site - $high % $site) % $site}]
-          set blocked 1
-        }
-      }
-    }
-    $flop setOrient [$row getOrient]
-    $flop setLocation $x $y
-    $flop setPlacementStatus FIRM
-    dict lappend occupied $y [list $x [expr {$x + $width}]]
-    lappend channel_cells $flop
+    set x [free_x [expr {$x - $x % $site}] $y [[$flop getMaster] getWidth]]
+    fix_cell $flop $x $y
     incr array_cells
     incr bit
   }
@@ -341,39 +351,26 @@ proc bit_gates {flop} {
   }
   return $gates
 }
-set gate_count 0
-dict for {row_index flops} $array_rows {
-  foreach flop $flops {
-    set box [$flop getBBox]
-    set y [$box yMin]
-    set row [dict get $rows_by_y $y]
-    set x [$box xMax]
-    foreach gate [bit_gates $flop] {
-      set width [[$gate getMaster] getWidth]
-      set x [expr {$x + ($site - $x % $site) % $site}]
-      set blocked 1
-      while {$blocked} {
-        set blocked 0
-        foreach span [dict get $occupied $y] {
-          lassign $span low high
-          if {$x < $high && $x + $width > $low} {
-            set x [expr {$high + ($site - $high % $site) % $site}]
-            set blocked 1
-          }
-        }
+proc fix_bit_gates {rows east} {
+  set count 0
+  dict for {row_index flops} $rows {
+    foreach flop $flops {
+      set box [$flop getBBox]
+      set y [$box yMin]
+      set x [$box xMax]
+      foreach gate [bit_gates $flop] {
+        set width [[$gate getMaster] getWidth]
+        set x [free_x $x $y $width]
+        if {$x + $width > $east} break
+        fix_cell $gate $x $y
+        incr count
+        set x [expr {$x + $width}]
       }
-      if {$x + $width > $array_east} break
-      $gate setOrient [$row getOrient]
-      $gate setLocation $x $y
-      $gate setPlacementStatus FIRM
-      dict lappend occupied $y [list $x [expr {$x + $width}]]
-      lappend channel_cells $gate
-      incr gate_count
-      set x [expr {$x + $width}]
     }
   }
+  return $count
 }
-puts "changed-bit array: $gate_count gates beside their bits"
+puts "changed-bit array: [fix_bit_gates $array_rows $array_east] gates beside their bits"
 
 # first-level read gates
 # the gates that read a changed bit (its QN, or its own inverter) and are not the bit's own gates
@@ -382,71 +379,114 @@ puts "changed-bit array: $gate_count gates beside their bits"
 # array's east half overflowed horizontally on M2, M4 and M6 at global route. Each such gate is
 # fixed at the centre of the bits that it reads, in the first free place of the nearest rows,
 # so that its wires run along the bits' column.
-set read_gates [dict create]
-dict for {row_index flops} $array_rows {
-  foreach flop $flops {
-    set nets [list [[$flop findITerm QN] getNet]]
-    foreach iterm [[lindex $nets 0] getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [string match INV* [[$inst getMaster] getName]] &&
-          [$inst getPlacementStatus] eq "FIRM"} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
+proc fix_read_gates {rows bottom top east} {
+  global block rows_by_y row_height dbu
+  set read_gates [dict create]
+  dict for {row_index flops} $rows {
+    foreach flop $flops {
+      set nets [list [[$flop findITerm QN] getNet]]
+      foreach iterm [[lindex $nets 0] getITerms] {
         set inst [$iterm getInst]
-        if {![own_gate $inst] || [string match ICG* [[$inst getMaster] getName]]} continue
-        dict lappend read_gates [$inst getName] $flop
+        if {![$iterm isOutputSignal] && [string match INV* [[$inst getMaster] getName]] &&
+            [$inst getPlacementStatus] eq "FIRM"} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
       }
-    }
-  }
-}
-set array_top [expr {$array_y + $array_height}]
-set read_count 0
-dict for {name flops} $read_gates {
-  set gate [$block findInst $name]
-  set xs 0
-  set ys 0
-  foreach flop $flops {
-    set box [$flop getBBox]
-    incr xs [$box xMax]
-    incr ys [$box yMin]
-  }
-  set target_x [expr {$xs / [llength $flops]}]
-  set target_y [expr {$ys / [llength $flops]}]
-  set target_y [expr {$array_y + (($target_y - $array_y) / $row_height) * $row_height}]
-  set width [[$gate getMaster] getWidth]
-  set done 0
-  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
-    set y [expr {$target_y + $step * $row_height}]
-    if {$y < $array_y || $y >= $array_top || ![dict exists $rows_by_y $y]} continue
-    set x [expr {$target_x + ($site - $target_x % $site) % $site}]
-    set blocked 1
-    while {$blocked} {
-      set blocked 0
-      foreach span [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}] {
-        lassign $span low high
-        if {$x < $high && $x + $width > $low} {
-          set x [expr {$high + ($site - $high % $site) % $site}]
-          set blocked 1
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {![own_gate $inst] || [string match ICG* [[$inst getMaster] getName]]} continue
+          dict lappend read_gates [$inst getName] $flop
         }
       }
     }
-    if {$x + $width > $array_east || $x - $target_x > 3 * $dbu} continue
-    set row [dict get $rows_by_y $y]
-    $gate setOrient [$row getOrient]
-    $gate setLocation $x $y
-    $gate setPlacementStatus FIRM
-    dict lappend occupied $y [list $x [expr {$x + $width}]]
-    lappend channel_cells $gate
-    incr read_count
-    set done 1
+  }
+  set count 0
+  dict for {name flops} $read_gates {
+    set gate [$block findInst $name]
+    set xs 0
+    set ys 0
+    foreach flop $flops {
+      set box [$flop getBBox]
+      incr xs [$box xMax]
+      incr ys [$box yMin]
+    }
+    set target_x [expr {$xs / [llength $flops]}]
+    set target_y [expr {$ys / [llength $flops]}]
+    set target_y [expr {$bottom + (($target_y - $bottom) / $row_height) * $row_height}]
+    set width [[$gate getMaster] getWidth]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+      set y [expr {$target_y + $step * $row_height}]
+      if {$y < $bottom || $y >= $top || ![dict exists $rows_by_y $y]} continue
+      set x [free_x $target_x $y $width]
+      if {$x + $width > $east || $x - $target_x > 3 * $dbu} continue
+      fix_cell $gate $x $y
+      incr count
+      break
+    }
+  }
+  return [list $count [dict size $read_gates]]
+}
+lassign [fix_read_gates $array_rows $array_y [expr {$array_y + $array_height}] $array_east] placed total
+puts "changed-bit array: $placed of $total first-level read gates at their bits"
+
+# age-bit array
+# the leaf tables' 2,048 age bits, left to global placement, spread from the south-west corner to
+# x = 128 um. Their row clocks and enables crossed the changed-bit array, where placement 15's
+# global route overflowed, and one age-bit read net carried route trial 4's worst setup path and
+# its clock-slew misses. The age bits are laid out like the changed bits, between the leaf-table
+# pairs and east of them towards their readers: array row r on one placement row, with a free
+# row after every third, and bit i at a sixteenth of the width.
+set age_rows [array_bits {^u_leaf_tables\.age_row_bits\[([0-9]+)\]\.u_row_gate\.u_gate$}]
+set south_top 0
+set north_bottom [$core yMax]
+foreach macro $macros {
+  if {[string first "leaf_table\[" [string map {\\ ""} [$macro getName]]] < 0} continue
+  set box [$macro getBBox]
+  if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set age_spread 3
+set age_width 52.0
+set age_height [expr {([dict size $age_rows] + ([dict size $age_rows] - 1) / $age_spread) * $row_height}]
+set age_y ""
+foreach row_y [lsort -integer [dict keys $rows_by_y]] {
+  if {$row_y >= ($south_top + $north_bottom - $age_height) / 2} {
+    set age_y $row_y
     break
   }
 }
-puts "changed-bit array: $read_count of [dict size $read_gates] first-level read gates at their bits"
+set age_west [expr {$leaf_west + 2 * $dbu}]
+set age_east [expr {$age_west + round($age_width * $dbu)}]
+set age_pitch [expr {($age_east - $age_west) / 16}]
+set age_cells 0
+foreach row_index [lsort -integer [dict keys $age_rows]] {
+  set y [expr {$age_y + ($row_index + $row_index / $age_spread) * $row_height}]
+  if {![dict exists $rows_by_y $y]} {
+    error "no placement row at [expr {$y / double($dbu)}] um for age-bit row $row_index"
+  }
+  set bit 0
+  foreach flop [dict get $age_rows $row_index] {
+    set x [expr {$age_west + $bit * $age_pitch}]
+    set x [free_x [expr {$x - $x % $site}] $y [[$flop getMaster] getWidth]]
+    fix_cell $flop $x $y
+    incr age_cells
+    incr bit
+  }
+}
+puts [format "age-bit array: %d flops in %d rows, x %.1f-%.1f um, y %.1f-%.1f um" $age_cells \
+  [dict size $age_rows] [expr {$age_west / double($dbu)}] [expr {$age_east / double($dbu)}] \
+  [expr {$age_y / double($dbu)}] [expr {($age_y + $age_height) / double($dbu)}]]
+if {$age_cells != 2048} {
+  error "age-bit array has $age_cells flops, not 2048"
+}
+puts "age-bit array: [fix_bit_gates $age_rows $age_east] gates beside their bits"
+lassign [fix_read_gates $age_rows $age_y [expr {$age_y + $age_height}] $age_east] placed total
+puts "age-bit array: $placed of $total first-level read gates at their bits"
 
 # scan chains
 # the scan stage stitched the chains on the initial placement, before the channel registers and
