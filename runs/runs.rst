@@ -199,6 +199,24 @@ utilization of the core.
      - 675 (estimate); 49 (global route)
      -
      - 70,191 cells, 54%
+   * - route trial 5 (placement 15, 0.544 um M7 straps)
+     - f3454d0 (flow of 1324bfc)
+     - detailed route, round 0 (stopped)
+     - -285 (global route, no timing repair)
+     -
+     - -216 (global route, both corners)
+     - 53 (global route)
+     - 32,523 (router, round 0)
+     -
+   * - placement 16
+     - f3454d0 (flow of c92ea6e)
+     - placement (equivalence passes)
+     - -5.5
+     - -134
+     - -11.0
+     - 39 (estimate)
+     -
+     - 71,726 cells, 54%
 
 RTL freeze
 ----------
@@ -237,3 +255,5 @@ Records
   bits
 - `placement_15.rst`: placement 14 with the restitching fault fixed, and its
   equivalence
+- `placement_16.rst`: route trial 5 on placement 15 with the new M7 straps,
+  stopped, and the age bits laid out as an array
