@@ -229,9 +229,10 @@ same way.
      - The age array adds about 6,000 cells that no estimate held, and placed
        beside the leaf tables it crowds the west again.
      - medium
-     - The size estimate includes it, and it is placed east of the to-leaf
-       pair.
-     - first synthesis run record; placement density map
+     - The size estimate includes it. It is laid out as an array in the band
+       between the leaf-table pairs, from their west edge east to flowlet
+       ways 0 and 2 (see P1 to P6).
+     - first synthesis run record; placement 17 and its global route
    * - F7
      - Counter increment edges and the counts of a descriptor with no path
        were not exact.
@@ -294,3 +295,77 @@ the held aging visit.
        low, and the interface states it. Feeding the raw reset into the
        slave's state logic would make it asynchronous to its clock.
      - not tested: the bench master follows the rule
+
+Review of the age-bit array
+---------------------------
+
+Placement 16 fixed the 2,048 age bits as an array before global placement.
+The change to ``flow/global_place.tcl`` and the floorplan text of the
+specification were reviewed by a review that had no part in them, from the
+script, the leaf-table RTL and the placement 16 record, without a database.
+No fault was found in the freeing of the fixed cells for repair, their
+legality on the frozen outline, the fit of a bit and its gates in the bit
+pitch, the shared procedures' result for the changed-bit array, scan
+restitching or the row clock gating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Each age row's clock spans about 50 um, so the tree must still buffer
+       below all 128 row gates, and the fault that the array is meant to cure
+       (route trial 5: age leaves 285 ps late, setup -285 ps, hold -216 ps at
+       the age bits' scan inputs) is not shown at placement.
+     - medium
+     - None in the flow. The tree and global route of placement 17 show it:
+       the worst setup endpoint at global route is an age bit at -26.7 ps,
+       and the worst core-clock hold is at an age bit's scan input at
+       +5.1 ps.
+     - placement 17 record (tree, global route), ``check-clock-slew`` on the
+       routed database
+   * - P2
+     - Placement setup grew worse (placement 16: -5.5 ps, TNS -134 ps against
+       -2.7 and -13), the record named no endpoint, and the script's comment
+       places the array towards readers that the RTL does not put there.
+     - medium
+     - The comment no longer names the readers. Placement 17's worst
+       endpoints are in feedback selection, the path counters and the
+       estimator accumulators, none in the age array.
+     - placement 17 record (``place_timing.txt``)
+   * - P3
+     - The specification placed the array between the leaf-table pairs, but
+       it runs 27 um east of them, between flowlet ways 0 and 2.
+     - low
+     - The floorplan text gives the array's extent from the pairs' west edge
+       to ways 0 and 2.
+     - specification, Floorplan, against the ``age-bit array`` line of the
+       global placement log
+   * - P4
+     - Review row F6 still placed the array east of the to-leaf pair.
+     - low
+     - F6 is updated.
+     - this table
+   * - P5
+     - The script's row lookup does not check that a row spans the array's
+       width, ``free_x`` ignores macros, and the counts of fixed gates are
+       printed but not checked. A core lower than about 114 um would fix age
+       bits on the way 0 and 2 macros without an error.
+     - low
+     - Not made. The outline is frozen, on which the array clears the way 0
+       and 2 macros by 5.5 um, and the floorplan check fails on any cell
+       inside a macro's halo.
+     - not tested on another outline
+   * - P6
+     - Placement 16 ran on one thread on a database with the older M7 straps,
+       so its figures are not shown to be what the committed flow gives.
+     - low
+     - None needed. Placement 17 is the committed flow from a clean build on
+       14 threads: estimated overflow 19, no global-route overflow.
+     - placement 17 record
+

@@ -212,7 +212,7 @@ path, so I5 takes the second only when that clear, registered already masked
 by leaf equality, took the first. The row select of the clear is registered
 with the stage valid, so each row needs one gate for it.
 
-**To-leaf aging.** The age bits are 2,048 flip-flops east of the to-leaf pair,
+**To-leaf aging.** The age bits are 2,048 flip-flops beside the leaf tables,
 so the aging pass writes no macro and never displaces feedback. A 16-bit mask
 records which paths of the next row to be visited received feedback during the
 current interval, and only the other paths of that row are aged at the visit.
@@ -389,13 +389,15 @@ edges face a 10 um channel between them, which holds the pair's address,
 write and capture registers. The north row holds, west to east, the to-leaf
 pair and flowlet ways 0 and 1; the south row the from-leaf pair and ways 2
 and 3. The middle band carries the ingress pipeline from west to east: input
-registers and egress logic at the west edge, path selection and the
-changed-bit array beside the from-leaf pair, the age array east of the
-to-leaf pair, the flowlet decision in the centre, and the output registers
-at the east edge. The rate estimators sit
-under the north pins. The counters sit in the south-east beside the I5 and I6
-decisions that increment them, and the AXI slave, registers and self-test
-controller in the south-west.
+registers and egress logic at the west edge, the changed-bit array west of
+the leaf-table pairs, and path selection beside the from-leaf pair. The age
+array lies in the band between the two leaf-table pairs and runs east from
+their west edge to the west macros of flowlet ways 0 and 2. Each of its rows
+takes one placement row, with a free row after every third. The flowlet
+decision is in the centre, and the output registers at the east edge. The
+rate estimators sit under the north pins. The counters sit in the south-east
+beside the I5 and I6 decisions that increment them, and the AXI slave,
+registers and self-test controller in the south-west.
 
 .. list-table::
    :header-rows: 1

@@ -436,8 +436,8 @@ puts "changed-bit array: $placed of $total first-level read gates at their bits"
 # x = 128 um. Their row clocks and enables crossed the changed-bit array, where placement 15's
 # global route overflowed, and one age-bit read net carried route trial 4's worst setup path and
 # its clock-slew misses. The age bits are laid out like the changed bits, between the leaf-table
-# pairs and east of them towards their readers: array row r on one placement row, with a free
-# row after every third, and bit i at a sixteenth of the width.
+# pairs and east of them: array row r on one placement row, with a free row after every third,
+# and bit i at a sixteenth of the width.
 set age_rows [array_bits {^u_leaf_tables\.age_row_bits\[([0-9]+)\]\.u_row_gate\.u_gate$}]
 set south_top 0
 set north_bottom [$core yMax]
