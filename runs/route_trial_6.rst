@@ -96,3 +96,60 @@ Fill, views and GDS ran on the routed database (``flow/finish.tcl`` with
 ECO, so that sign-off judges the route as it stands.
 
 .. image:: route_trial_6.png
+
+Sign-off
+--------
+
+``signoff run signoff/leaf_lb.toml --record`` on the finished route (17.5
+minutes, beside the first ECO attempt) ends in SIGNOFF FAIL, but every
+check that failed did so only because its pending row named a miss that is
+gone. Routing, DRC (on 50 of 247 windows, as the command draws them), LVS,
+equivalence with the synthesised netlist and with the RTL, gate-level
+simulation of all bench runs and power pass for the first time, and
+structure, grid, crossings, macros, parasitics, corners, exceptions,
+constraints and SDC pass again. What is left::
+
+    OPEN  slack        setup/func/SS: -0.07575 ns, u_leaf_tables.low_select[1]/QN to
+                       u_leaf_tables.leaf_table[0].forward_data3[1][12]/D; 435 of 22080 endpoints
+                       hold/func/FF, hold/shift/FF: -0.000312 ns, local_metric[36]/QN to
+                       tm_ing_desc_reg[8]/SI; 1 endpoint
+    OPEN  electrical   slew/func/SS: 375 pins over; worst _110063_/B 0.5417 ns (at most 0.32)
+    OPEN  clocks       port_skew/func/SS/core_clk: 0.048489 ns (at most 0.044444), egress0_valid
+                       slew/func/TT: 63.279 ps (at most 60), stage1_key[15]/CLK; 6 of 9990 pins
+    OPEN  ir           drop/VDD: 3.3256 % (at most 2.4), 23.3 mV at leaf_table[1].half[1] macro
+                       drop/VSS: 3.1271 % (at most 2.4), 21.9 mV at leaf_table[0].half[0] macro
+    OPEN  goals        ir_drop_mv: 23.279 (at most 15.2)
+    figures: power_mw=124.26 setup_slack_ns=-0.07575 hold_slack_ns=-0.000312 wire_length_um=5.6219e+05
+
+The worst setup path runs from a row-select register of the leaf tables
+through three levels of buffers (fanout 11, 19 and 33) into the 128-row
+AND-OR of the age-bit read, where one AO32 takes 178 ps at the end of the
+33-load net. The slew misses sit on a few nets with about a hundred loads:
+``_110063_/B`` hangs on a 111-load net (``net9078``) whose driver sees
+249 ps and whose far loads 541 ps, because the resistance of its detailed
+wires dominates. The resizer does not read the SPEF (``EST-0027``, wire-load
+models), so the flow's repair saw 8 slew violations on this database and
+global-route estimates read 0.36 ns on the same pin.
+
+The IR map of VDD (``scripts/ir_map.py`` on sign-off's voltages, worst drop
+in each 1 um square, white none and dark red 23.3 mV) shows the drop in the
+pair channels and the centre band, with the worst values at the points where
+the analysis feeds each leaf-table macro's current. Standard cells reach
+19.4 mV at the south end of the from-leaf pair's channel, also above the
+2.4% (16.8 mV) limit, so the grid over the pair channels needs more straps
+as well as the macros' connections.
+
+.. image:: route_trial_6_ir_vdd.png
+
+The own checks (``make -k own-checks`` on the same databases) pass the
+floorplan on the placed and final databases, the scan shift through all 16
+chains (11,034 bits over 1,314 shifts), the four-state reset run, the SLVT
+share (1.5%) and the clock-gated share (94.6%). The clock-slew check is not
+applicable, because the SDCs set no clock-path slew limit. Port skew and IR
+fail::
+
+    FAIL port_skew SS: core_clk 563 registers, insertion 382.7 to 468.1 ps, spread 85.4 ps,
+         latest at u_leaf_tables.egress0_feedback_path[0], against 30.0 ps
+    FAIL port_skew FF: core_clk spread 51.5 ps
+    FAIL ir_report: worst 29.10 mV on VDD at 1.25 times the workload's power, limit 19.0 mV
+

@@ -217,6 +217,15 @@ utilization of the core.
      - 39 (estimate)
      -
      - 71,726 cells, 54%
+   * - route trial 6 (placement 17)
+     - f3454d0 (flow of c92ea6e)
+     - whole sign-off without timing ECO (SIGNOFF FAIL: only rows to remove; open slack, slew, clocks, IR)
+     - -3.1 (placement); -26.7 (global route); -75.8 (sign-off, SS)
+     - -22 (placement); -7,223 (sign-off)
+     - -0.3 (sign-off, FF)
+     - 19 (estimate); 0 (global route)
+     - 0 (router, round 14)
+     - 80,552 cells, 58%
 
 RTL freeze
 ----------
@@ -257,3 +266,6 @@ Records
   equivalence
 - `placement_16.rst`: route trial 5 on placement 15 with the new M7 straps,
   stopped, and the age bits laid out as an array
+- `route_trial_6.rst`: the committed flow from a clean build through a clean
+  detailed route and the whole sign-off, with the worst paths, slew nets, the
+  IR map and the own checks
