@@ -146,16 +146,19 @@ $(FLOW_DIR)/route.odb: $(STAMP_DIR)/route
 # timing ECO on the routed database: setup at the slow corner alone, then hold at the fast one
 eco: $(FLOW_DIR)/eco.odb
 
-ECO_FILES := flow/eco.tcl flow/port_clocks.tcl flow/setup.tcl constraints/leaf_lb_func.sdc
+ECO_FILES := flow/eco.tcl flow/port_clocks.tcl flow/slew_split.tcl flow/setup.tcl constraints/leaf_lb_func.sdc
+# each round routes the whole block again (see flow/eco.tcl)
+ECO_REROUTE ?= 1
+export ECO_REROUTE
 
 $(STAMP_DIR)/eco_setup: $(ECO_FILES) $(FLOW_DIR)/route.odb FORCE
-	+@$(call stamp,THREADS ALLOW_DRC)
+	+@$(call stamp,THREADS ALLOW_DRC ECO_REROUTE)
 
 $(FLOW_DIR)/eco_setup.odb: $(STAMP_DIR)/eco_setup
 	ECO=setup CORNERS=slow ECO_IN=$(FLOW_DIR)/route.odb ECO_OUT=$@ $(call openroad,flow/eco.tcl,eco_setup)
 
 $(STAMP_DIR)/eco_hold: $(ECO_FILES) $(FLOW_DIR)/eco_setup.odb FORCE
-	+@$(call stamp,THREADS ALLOW_DRC)
+	+@$(call stamp,THREADS ALLOW_DRC ECO_REROUTE)
 
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco_hold
 	ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ $(call openroad,flow/eco.tcl,eco_hold)

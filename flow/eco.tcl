@@ -49,12 +49,26 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-global_route -start_incremental
+# ECO_REROUTE=1 routes the whole block again after repair: the incremental detailed route of
+# route trial 6's ECO found the fresh global routes off the kept wires of every net (14,568
+# checkConnectivity breaks) and crashed.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
+if {!$reroute} {
+  global_route -start_incremental
+}
 if {$kind eq "setup"} {
-  # slew and capacitance first: detours of the detailed route leave a few long nets over them
+  # slew on the extracted wires first, while every net still has them: the resizer reads no SPEF
+  # and drops a net's extracted wires once it changes the net (flow/slew_split.tcl). Repair leaves
+  # the new buffers alone.
+  source flow/slew_split.tcl
+  split_slow_nets 300 40 BUFx6f_ASAP7_75t_R
+  set_dont_touch [get_cells slew_split_*]
+
+  # slew and capacitance: detours of the detailed route leave a few long nets over them
   repair_design
   unset_dont_use *_ASAP7_75t_SL
   repair_timing -setup -max_passes 20 -skip_gate_cloning
+  unset_dont_touch [get_cells slew_split_*]
 } else {
   repair_timing -hold -hold_margin 4 -max_buffer_percent 10
 }
@@ -95,6 +109,13 @@ foreach inst [$block getInsts] {
 foreach name $clock_nets {
   dict set touched $name [$block findNet $name]
 }
+if {$reroute} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -102,7 +123,11 @@ dict for {name net} $touched {
   }
 }
 utl::report "ECO $kind: $changed cells new, resized or moved; [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
+if {$reroute} {
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/eco_${kind}_congestion.rpt
+} else {
+  global_route -end_incremental -allow_congestion
+}
 # the router can stop on a pin without an access point (DRT-1231), on a net that the round did
 # not touch. The nets of that pin's cell then lose their wires too and the route runs again, at
 # most four times; any other error, or a fifth stop, ends the round.
@@ -110,7 +135,7 @@ proc route_round {drc} {
   global block
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $drc -droute_end_iter 20 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc -droute_end_iter $::route_iterations -verbose 1} message]
     set log [utl::redirectStringEnd]
     puts -nonewline $log
     if {!$failed} {
@@ -135,6 +160,7 @@ proc route_round {drc} {
     utl::report "DRT-1231 on $name: $count of its nets lose their wires; route again ($attempt)"
   }
 }
+set route_iterations [expr {$reroute ? 30 : 20}]
 route_round $reports/eco_${kind}_drc.rpt
 check_placement -verbose
 set violations 0
