@@ -153,3 +153,114 @@ fail::
     FAIL port_skew FF: core_clk spread 51.5 ps
     FAIL ir_report: worst 29.10 mV on VDD at 1.25 times the workload's power, limit 19.0 mV
 
+Timing ECO
+----------
+
+The ECO (``flow/eco.tcl``, setup at SS alone on the routed database) took
+five attempts. The first ran beside sign-off and was killed by the kernel
+at 27.5 GB, while sign-off's gate-level simulations compiled, so the ECO
+runs alone. Its log also showed why the flow's repairs miss the slew::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0034] Found 8 slew violations.
+
+The resizer reads no SPEF, so it sizes with wire-load models, and sign-off
+counted 375 pins. A second repair on global-route estimates stopped first on
+``EST-0005`` (the estimate needs the changed nets' global routes) and then
+on ``RSZ-0074`` (a net whose global route reaches one of its pins; 1,001
+pins of the loaded route have no global route, ``EST-0026``). The slew is
+therefore repaired on the extracted wires by ``flow/slew_split.tcl``: every
+net with a load over 300 ps is cut along its longer side into groups of at
+most 40 loads, each with a buffer at its centre. Run after timing repair it
+found 9 nets, because the nets that repair had changed had lost their
+extracted wires (``net9078`` at 542 ps was not among them). Run first, with
+the new buffers kept out of repair, it found 18 nets and made 40 groups::
+
+    slew split: 18 nets over 300 ps into 40 groups: net10553 (32 loads, 319 ps),
+      net10591 (33 loads, 329 ps), ... net9078 (111 loads, 542 ps), net9084 (111 loads, 424 ps), ...
+    [INFO RSZ-0094] Found 344 endpoints with setup violations.
+        final | ... |    0.133 | ... | u_leaf_tables.leaf_table\[0\].forward_data3\[0\]\[0\]/D
+    ECO setup: 213 cells new, resized or moved; 592 nets to route again
+
+The incremental detailed route of those 592 nets then found fresh global
+routes off the kept wires of nets all over the block and crashed::
+
+    Error: _064458_ 2 pin not visited #guides = 6
+    Error: checkConnectivity break, net test_mode          (14,568 nets)
+    Segmentation fault
+
+With ``ECO_REROUTE=1`` the round takes every wire off and routes the whole
+block again after repair, which the detailed route of this trial showed to
+converge in under an hour.
+The setup round with ``ECO_REROUTE=1`` (14 threads, 63 minutes) made the
+same repair, and its detailed route of the whole block ended clean after
+14 rounds (55 minutes, peak 30.2 GB, 563,194 um). On its extracted wires,
+setup at SS went from -75.8 ps to -32.1 ps and TNS from -7,223 to -867 ps.
+The worst endpoints are now in feedback selection and still in the age-bit
+read::
+
+    u_feedback_select.second4[6]/D                    1223.24  1255.35  -32.11 (VIOLATED)
+    u_leaf_tables.leaf_table[0].forward_data3[0][0]/D 1231.48  1260.95  -29.47 (VIOLATED)
+
+The hold round at FF was not run: it would take another hour of routing.
+
+.. image:: route_trial_6_eco.png
+
+Sign-off after the setup ECO
+----------------------------
+
+Fill, GDS and the whole sign-off ran again on the ECO's database, with its
+own extraction as the final SPEF (``signoff run signoff/leaf_lb.toml
+--record``, 23 minutes, alone on the machine). Clocks now pass too, so 23
+checks pass and the only failed one asks to remove its pending row::
+
+    OPEN  electrical   slew/func/SS: 6 pins over; worst _096494_/A 0.4001 ns (at most 0.32)
+                       slew/func/FF: 14 pins over; worst _120677_/A 0.3279 ns (at most 0.32)
+    OPEN  slack        setup/func/SS: -0.032111 ns, u_changed_bits.read_high[14]/QN to
+                       u_feedback_select.second4[6]/D; 98 of 22080 endpoints miss, by 0.8674 ns in all
+                       hold/func/FF: -0.011744 ns, prs_ing_desc[99] to u_ingress.carried[761]/D;
+                       39 of 22076 endpoints
+    FAIL  clocks       fail pending/*: nothing fails under the pending row leaf_lb:clocks: remove the row
+    OPEN  ir           drop/VDD: 3.3259 % (at most 2.4); drop/VSS: 3.1273 % (at most 2.4)
+    figures: power_mw=124.28 setup_slack_ns=-0.032111 hold_slack_ns=-0.011946 wire_length_um=5.6319e+05
+
+The hold misses are input-port paths into the ingress registers, which the
+ECO's hold round would repair; it was not run. The IR drop is unchanged,
+because the grid is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route, no ECO
+     - after the setup ECO
+   * - setup WNS, TNS at SS (ps, sign-off)
+     - -75.8, -7,223
+     - -32.1, -867
+   * - setup endpoints missing
+     - 435
+     - 98
+   * - hold WNS at FF (ps, sign-off)
+     - -0.3 (1 endpoint)
+     - -11.9 (40 endpoints)
+   * - pins over the slew limit at SS, TT, FF
+     - 375, 130, 141
+     - 6, 0, 14
+   * - port-register skew, sign-off (ps, against 44.4)
+     - 48.5
+     - within
+   * - port-register spread, own check at SS, FF (ps, against 30)
+     - 85.4, 51.5
+     - 51.5, 29.8
+   * - static IR drop, VDD (sign-off)
+     - 3.33%
+     - 3.33%
+   * - cells, SLVT share
+     - 80,552, 1.5%
+     - 80,593, 1.6%
+
+The own checks on the ECO's database pass as before, and port skew now
+passes at FF (29.8 ps) but not at SS (51.5 ps, latest at
+``u_leaf_tables.egress0_feedback_path[2]``); IR fails with the same 29.1 mV
+at 1.25 times the workload's power.
+

@@ -226,6 +226,15 @@ utilization of the core.
      - 19 (estimate); 0 (global route)
      - 0 (router, round 14)
      - 80,552 cells, 58%
+   * - route trial 6, setup ECO
+     - f3454d0 (flow of 16a457b)
+     - whole sign-off after the ECO's setup round (SIGNOFF FAIL: one row to remove; open slack, slew, IR)
+     - -32.1 (sign-off, SS)
+     - -867 (sign-off)
+     - -11.9 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router, round 14)
+     - 80,593 cells, 58%
 
 RTL freeze
 ----------
