@@ -327,8 +327,8 @@ restitching or the row clock gating.
        the worst setup endpoint at global route is an age bit at -26.7 ps,
        and the worst core-clock hold is at an age bit's scan input at
        +5.1 ps.
-     - placement 17 record (tree, global route), ``check-clock-slew`` on the
-       routed database
+     - route trial 6 record (tree, global route, and sign-off's clocks
+       check, which passes after the setup ECO)
    * - P2
      - Placement setup grew worse (placement 16: -5.5 ps, TNS -134 ps against
        -2.7 and -13), the record named no endpoint, and the script's comment
@@ -337,7 +337,7 @@ restitching or the row clock gating.
      - The comment no longer names the readers. Placement 17's worst
        endpoints are in feedback selection, the path counters and the
        estimator accumulators, none in the age array.
-     - placement 17 record (``place_timing.txt``)
+     - route trial 6 record (placement 17, ``place_timing.txt``)
    * - P3
      - The specification placed the array between the leaf-table pairs, but
        it runs 27 um east of them, between flowlet ways 0 and 2.
@@ -367,5 +367,5 @@ restitching or the row clock gating.
      - low
      - None needed. Placement 17 is the committed flow from a clean build on
        14 threads: estimated overflow 19, no global-route overflow.
-     - placement 17 record
+     - route trial 6 record
 
