@@ -86,7 +86,7 @@ is the project's sign-off. The ASAP7 platform is read where it is installed
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the flow through placement (without timing weights or timing repair), the early sign-off of constraints and taps, and the floorplan check with its self-test (15.5 minutes on four threads for commit `c92ea6e` on a clean clone with an empty HOME, beside synthesis and placement on 14 threads, against an aim of 20) |
+| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the flow through placement (without timing weights or timing repair), the early sign-off of constraints and taps, and the floorplan check with its self-test (19.5 minutes on four threads for commit `22975c4` on a clean clone with an empty HOME, beside a sign-off timing run, and 15.5 minutes for `c92ea6e` beside synthesis and placement on 14 threads, against an aim of 20) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement (with the scan chains stitched again from it), placement repair |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree, global route with repair, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session, each routing the whole block again), fill, views and GDS |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own checks (not yet run end to end: route trial 6 ran the stages through the detailed route with make, and the ECO's setup round, fill, GDS and sign-off by their recipes) |
