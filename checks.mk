@@ -90,10 +90,11 @@ check-scan-shift-selftest: $(SCAN_ODB)
 	@$(call expect_failure,scan_shift,$(call scan_shift,$(CHECK_DIR)/scan_selftest/gate_closed.odb,$(CHECK_DIR)/scan_selftest),$(CHECK_DIR)/scan_selftest.log,'^FAIL scan_shift: [0-9]+ of [0-9]+ bits wrong')
 
 # four-state reset simulation
+RESET_MODELS := model/fakeregfile_128x64.sv model/fakeregfile_64x64.sv scripts/checks/clock_gate_model.sv
+
 reset_x = CHECK_RTL='$(1)' CHECK_OUT=$(2)/leaf_lb.v yosys -q -l $(2)/yosys.log -c scripts/checks/reset_rtl.tcl && \
-  iverilog -g2012 -s reset_tb -o $(2)/reset.vvp $(2)/leaf_lb.v model/fakeregfile_128x64.sv model/fakeregfile_64x64.sv \
-    scripts/checks/clock_gate_model.sv scripts/checks/reset_tb.sv && \
-  vvp -n $(2)/reset.vvp
+  iverilog -g2012 -s reset_tb -o $(2)/reset.vvp $(2)/leaf_lb.v $(RESET_MODELS) scripts/checks/reset_tb.sv && \
+  vvp -n $(2)/reset.vvp +view=rtl
 
 check-reset-x:
 	@rm -rf $(CHECK_DIR)/reset && mkdir -p $(CHECK_DIR)/reset
@@ -102,7 +103,7 @@ check-reset-x:
 check-reset-x-selftest:
 	@rm -rf $(CHECK_DIR)/reset_selftest && mkdir -p $(CHECK_DIR)/reset_selftest
 	@cp -r rtl $(CHECK_DIR)/reset_selftest/ && patch -s -d $(CHECK_DIR)/reset_selftest -p1 < tests/cases/reset_write_error.patch
-	@$(call expect_failure,reset_x,$(call reset_x,$(addprefix $(CHECK_DIR)/reset_selftest/,$(CHECK_RTL_FILES)),$(CHECK_DIR)/reset_selftest),$(CHECK_DIR)/reset_selftest.log,'^FAIL reset_x: [1-9][0-9]* unknown' 'axi_bresp is')
+	@$(call expect_failure,reset_x,$(call reset_x,$(addprefix $(CHECK_DIR)/reset_selftest/,$(CHECK_RTL_FILES)),$(CHECK_DIR)/reset_selftest),$(CHECK_DIR)/reset_selftest.log,'^FAIL reset_x rtl: [1-9][0-9]* unknown' 'axi_bresp is')
 
 # SLVT and clock-gated shares
 check-cell-mix: $(CELLS_ODB)

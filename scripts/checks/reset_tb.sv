@@ -77,6 +77,11 @@ module reset_tb;
   int unknown = 0;
   int decisions = 0;
   int responses = 0;
+  string view = "rtl";
+
+  initial begin
+    void'($value$plusargs("view=%s", view));
+  end
 
   task automatic judge(string name, logic [1:0] value);
     if ($isunknown(value)) begin
@@ -153,7 +158,7 @@ module reset_tb;
 
   initial begin
     #2000;
-    $display("FAIL reset_x: the run did not end within 2 us");
+    $display("FAIL reset_x %s: the run did not end within 2 us", view);
     $finish;
   end
 
@@ -190,7 +195,7 @@ module reset_tb;
     // initialization
     for (int cycle = 0; prs_ing_ready !== 1'b1; cycle++) begin
       if (cycle == READY_TIMEOUT) begin
-        $display("FAIL reset_x: prs_ing_ready is %b %0d cycles after reset", prs_ing_ready, READY_TIMEOUT);
+        $display("FAIL reset_x %s: prs_ing_ready is %b %0d cycles after reset", view, prs_ing_ready, READY_TIMEOUT);
         $finish;
       end
       @(posedge clk);
@@ -223,11 +228,11 @@ module reset_tb;
     repeat (16) @(posedge clk);
 
     if (unknown != 0 || edges == 0 || decisions == 0) begin
-      $display("FAIL reset_x: %0d unknown control outputs over %0d edges after reset, %0d decisions",
-               unknown, edges, decisions);
+      $display("FAIL reset_x %s: %0d unknown control outputs over %0d edges after reset, %0d decisions",
+               view, unknown, edges, decisions);
     end else begin
-      $display("PASS reset_x: every control output known at %0d edges after reset, with %0d decisions and %0d AXI responses",
-               edges, decisions, responses);
+      $display("PASS reset_x %s: every control output known at %0d edges after reset, with %0d decisions and %0d AXI responses",
+               view, edges, decisions, responses);
     end
     $finish;
   end
