@@ -8,12 +8,15 @@ OPENROAD_CHECK := openroad -exit -no_init -threads $(CHECK_THREADS)
 PLACED_ODB ?= $(FLOW_DIR)/place.odb
 FINAL_ODB ?= $(FLOW_DIR)/final/leaf_lb.odb
 FINAL_SPEF ?= $(FLOW_DIR)/final/leaf_lb.spef
+FINAL_NETLIST ?= $(FLOW_DIR)/final/leaf_lb.v
 SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(FLOW_DIR)/scan.odb)
 CELLS_ODB ?= $(FINAL_ODB)
 SKEW_ODB ?= $(FINAL_ODB)
 SKEW_SPEF ?= $(if $(filter $(FINAL_ODB),$(SKEW_ODB)),$(FINAL_SPEF))
 SLEW_ODB ?= $(FINAL_ODB)
 SLEW_SPEF ?= $(if $(filter $(FINAL_ODB),$(SLEW_ODB)),$(FINAL_SPEF))
+RESET_NETLIST ?= $(FINAL_NETLIST)
+RESET_TIMEOUT ?= 900
 SIGNOFF_DIR ?= build/signoff/leaf_lb
 IR_RUN_SCALE ?= 1.0
 CHECK_RTL_FILES ?= $(or $(RTL_FILES),rtl/lb_pkg.sv $(filter-out rtl/lb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
@@ -21,11 +24,12 @@ CHECK_RTL_FILES ?= $(or $(RTL_FILES),rtl/lb_pkg.sv $(filter-out rtl/lb_pkg.sv,$(
 .PHONY: own-checks own-checks-selftest
 .PHONY: check-floorplan check-floorplan-final check-floorplan-selftest
 .PHONY: check-scan-shift check-scan-shift-selftest check-reset-x check-reset-x-selftest
+.PHONY: check-reset-x-netlist
 .PHONY: check-cell-mix check-cell-mix-selftest check-port-skew check-port-skew-selftest
 .PHONY: check-clock-slew check-clock-slew-selftest check-ir check-ir-selftest
 
-own-checks: check-floorplan check-floorplan-final check-scan-shift check-reset-x check-cell-mix \
-  check-port-skew check-clock-slew check-ir
+own-checks: check-floorplan check-floorplan-final check-scan-shift check-reset-x check-reset-x-netlist \
+  check-cell-mix check-port-skew check-clock-slew check-ir
 
 own-checks-selftest: check-floorplan-selftest check-scan-shift-selftest check-reset-x-selftest \
   check-cell-mix-selftest check-port-skew-selftest check-clock-slew-selftest check-ir-selftest \
@@ -96,6 +100,14 @@ reset_x = CHECK_RTL='$(1)' CHECK_OUT=$(2)/leaf_lb.v yosys -q -l $(2)/yosys.log -
   iverilog -g2012 -s reset_tb -o $(2)/reset.vvp $(2)/leaf_lb.v $(RESET_MODELS) scripts/checks/reset_tb.sv && \
   vvp -n $(2)/reset.vvp +view=rtl
 
+# The kit cells are modelled from their Liberty functions. A zero-delay loop in the netlist would
+# hold the simulator at one time step, so the run has a wall-clock limit.
+reset_x_netlist = CHECK_NETLIST=$(1) CHECK_KIT=$(KIT_LIBS) CHECK_MODELS='$(RESET_MODELS)' CHECK_OUT=$(2)/cells.v \
+    yosys -q -l $(2)/yosys.log -c scripts/checks/reset_cells.tcl && \
+  iverilog -g2012 -s reset_tb -o $(2)/reset.vvp $(1) $(2)/cells.v $(RESET_MODELS) scripts/checks/reset_tb.sv && \
+  { timeout $(RESET_TIMEOUT) vvp -n $(2)/reset.vvp +view=netlist; status=$$?; \
+    [ $$status -ne 124 ] || echo "FAIL reset_x netlist: the simulation ran past $(RESET_TIMEOUT) s"; exit $$status; }
+
 check-reset-x:
 	@rm -rf $(CHECK_DIR)/reset && mkdir -p $(CHECK_DIR)/reset
 	@$(call run_check,reset_x,$(call reset_x,$(CHECK_RTL_FILES),$(CHECK_DIR)/reset),$(CHECK_DIR)/reset.log)
@@ -104,6 +116,10 @@ check-reset-x-selftest:
 	@rm -rf $(CHECK_DIR)/reset_selftest && mkdir -p $(CHECK_DIR)/reset_selftest
 	@cp -r rtl $(CHECK_DIR)/reset_selftest/ && patch -s -d $(CHECK_DIR)/reset_selftest -p1 < tests/cases/reset_write_error.patch
 	@$(call expect_failure,reset_x,$(call reset_x,$(addprefix $(CHECK_DIR)/reset_selftest/,$(CHECK_RTL_FILES)),$(CHECK_DIR)/reset_selftest),$(CHECK_DIR)/reset_selftest.log,'^FAIL reset_x rtl: [1-9][0-9]* unknown' 'axi_bresp is')
+
+check-reset-x-netlist: $(RESET_NETLIST)
+	@rm -rf $(CHECK_DIR)/reset_netlist && mkdir -p $(CHECK_DIR)/reset_netlist
+	@$(call run_check,reset_x,$(call reset_x_netlist,$<,$(CHECK_DIR)/reset_netlist),$(CHECK_DIR)/reset_netlist.log)
 
 # SLVT and clock-gated shares
 check-cell-mix: $(CELLS_ODB)
