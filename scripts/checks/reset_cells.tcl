@@ -79,6 +79,18 @@ foreach master $kit_cells {
   }
 }
 
+# uncertain clock edges
+# A rise from 0 to x, as behind a clock gate whose enable is unknown, loads D in the models as
+# written. A register may or may not take such an edge, so it becomes unknown unless it already
+# holds its next state. A rise from x to 1 still loads D. It cannot come from a clock gate, whose
+# latch holds while the clock is high.
+set edges [regsub -all {always @\(posedge (\w+)\)\n    (\w+) <= (\w+);} $text \
+  "always @(posedge \\1)\n    \\2 <= \\1 === 1'b1 || \\2 === \\3 ? \\3 : 1'bx;" text]
+if {$edges != [regexp -all {always\s*@} $text]} {
+  puts "FAIL reset_x netlist: [regexp -all {always\s*@} $text] processes in the kit models, $edges of them registers on one clock"
+  exit 1
+}
+
 set file [open $out w]
 puts -nonewline $file $text
 foreach master $physical {
