@@ -24,7 +24,7 @@ CHECK_RTL_FILES ?= $(or $(RTL_FILES),rtl/lb_pkg.sv $(filter-out rtl/lb_pkg.sv,$(
 .PHONY: own-checks own-checks-selftest
 .PHONY: check-floorplan check-floorplan-final check-floorplan-selftest
 .PHONY: check-scan-shift check-scan-shift-selftest check-reset-x check-reset-x-selftest
-.PHONY: check-reset-x-netlist
+.PHONY: check-reset-x-netlist check-reset-x-netlist-selftest
 .PHONY: check-cell-mix check-cell-mix-selftest check-port-skew check-port-skew-selftest
 .PHONY: check-clock-slew check-clock-slew-selftest check-ir check-ir-selftest
 
@@ -32,8 +32,8 @@ own-checks: check-floorplan check-floorplan-final check-scan-shift check-reset-x
   check-cell-mix check-port-skew check-clock-slew check-ir
 
 own-checks-selftest: check-floorplan-selftest check-scan-shift-selftest check-reset-x-selftest \
-  check-cell-mix-selftest check-port-skew-selftest check-clock-slew-selftest check-ir-selftest \
-  check-restitch views-check-selftest
+  check-reset-x-netlist-selftest check-cell-mix-selftest check-port-skew-selftest check-clock-slew-selftest \
+  check-ir-selftest check-restitch views-check-selftest
 
 # Runs check $(1) as the command $(2) with its log $(3), shows its verdict lines, and fails unless
 # it ends in PASS with no FAIL. A check that stops without a verdict fails too.
@@ -110,16 +110,22 @@ reset_x_netlist = CHECK_NETLIST=$(1) CHECK_KIT=$(KIT_LIBS) CHECK_MODELS='$(RESET
 
 check-reset-x:
 	@rm -rf $(CHECK_DIR)/reset && mkdir -p $(CHECK_DIR)/reset
-	@$(call run_check,reset_x,$(call reset_x,$(CHECK_RTL_FILES),$(CHECK_DIR)/reset),$(CHECK_DIR)/reset.log)
+	@$(call run_check,reset_x rtl,$(call reset_x,$(CHECK_RTL_FILES),$(CHECK_DIR)/reset),$(CHECK_DIR)/reset.log)
 
 check-reset-x-selftest:
 	@rm -rf $(CHECK_DIR)/reset_selftest && mkdir -p $(CHECK_DIR)/reset_selftest
 	@cp -r rtl $(CHECK_DIR)/reset_selftest/ && patch -s -d $(CHECK_DIR)/reset_selftest -p1 < tests/cases/reset_write_error.patch
-	@$(call expect_failure,reset_x,$(call reset_x,$(addprefix $(CHECK_DIR)/reset_selftest/,$(CHECK_RTL_FILES)),$(CHECK_DIR)/reset_selftest),$(CHECK_DIR)/reset_selftest.log,'^FAIL reset_x rtl: [1-9][0-9]* unknown' 'axi_bresp is')
+	@$(call expect_failure,reset_x rtl,$(call reset_x,$(addprefix $(CHECK_DIR)/reset_selftest/,$(CHECK_RTL_FILES)),$(CHECK_DIR)/reset_selftest),$(CHECK_DIR)/reset_selftest.log,'^FAIL reset_x rtl: [1-9][0-9]* unknown' 'axi_bresp is')
 
 check-reset-x-netlist: $(RESET_NETLIST)
 	@rm -rf $(CHECK_DIR)/reset_netlist && mkdir -p $(CHECK_DIR)/reset_netlist
-	@$(call run_check,reset_x,$(call reset_x_netlist,$<,$(CHECK_DIR)/reset_netlist),$(CHECK_DIR)/reset_netlist.log)
+	@$(call run_check,reset_x netlist,$(call reset_x_netlist,$<,$(CHECK_DIR)/reset_netlist),$(CHECK_DIR)/reset_netlist.log)
+
+check-reset-x-netlist-selftest: $(RESET_NETLIST)
+	@rm -rf $(CHECK_DIR)/reset_netlist_selftest && mkdir -p $(CHECK_DIR)/reset_netlist_selftest
+	@CHECK_NETLIST=$< CHECK_BAD=$(CHECK_DIR)/reset_netlist_selftest/leaf_lb.v tclsh tests/cases/reset_register_hold.tcl \
+	  > $(CHECK_DIR)/reset_netlist_selftest/damage.log 2>&1 || { tail -5 $(CHECK_DIR)/reset_netlist_selftest/damage.log; exit 1; }
+	@$(call expect_failure,reset_x netlist,$(call reset_x_netlist,$(CHECK_DIR)/reset_netlist_selftest/leaf_lb.v,$(CHECK_DIR)/reset_netlist_selftest),$(CHECK_DIR)/reset_netlist_selftest.log,'^FAIL reset_x netlist: [1-9][0-9]* unknown' 'axi_bresp is')
 
 # SLVT and clock-gated shares
 check-cell-mix: $(CELLS_ODB)
