@@ -144,7 +144,7 @@ $(FLOW_DIR)/route.odb: $(STAMP_DIR)/route
 	$(call openroad,flow/route.tcl,route)
 
 # timing ECO on the routed database: setup at the slow corner alone, then hold at the fast one
-eco: $(FLOW_DIR)/eco_vt_hold.odb
+eco: $(FLOW_DIR)/hold_patch.odb
 
 ECO_FILES := flow/eco.tcl flow/port_clocks.tcl flow/slew_split.tcl flow/setup.tcl constraints/leaf_lb_func.sdc
 # each round routes the whole block again (see flow/eco.tcl)
@@ -195,6 +195,25 @@ $(FLOW_DIR)/eco_vt_hold.odb: $(STAMP_DIR)/eco_vt_hold
 	HOLD_VT_STEP=find CORNERS=fast VT_IN=$@ VT_SPEF=$(FLOW_DIR)/eco_hold.spef \
 	  HOLD_VT_LIST=$(FLOW_DIR)/eco_vt_hold_left.txt $(call openroad,flow/eco_vt_hold.tcl,eco_vt_hold_check)
 
+# the hold misses that no flavour change mends get delay buffers ahead of their endpoints, and
+# only the new nets are routed: the fast corner lists the endpoints under 3 ps, the slow corner
+# buffers those whose setup allows it, and each corner then reports the patched database
+$(STAMP_DIR)/hold_patch: flow/eco_hold_patch.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/eco_vt_hold.odb FORCE
+	+@$(call stamp,THREADS)
+
+HOLD_PATCH_LIST := $(FLOW_DIR)/hold_patch_endpoints.txt
+
+$(FLOW_DIR)/hold_patch.odb: $(STAMP_DIR)/hold_patch
+	HOLD_PATCH_STEP=find CORNERS=fast PATCH_IN=$(FLOW_DIR)/eco_vt_hold.odb PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef \
+	  HOLD_PATCH_LIST=$(HOLD_PATCH_LIST) $(call openroad,flow/eco_hold_patch.tcl,hold_patch_find)
+	HOLD_PATCH_STEP=insert CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco_vt_hold.odb PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef \
+	  HOLD_PATCH_LIST=$(HOLD_PATCH_LIST) PATCH_OUT=$@ PATCH_SPEF_OUT=$(FLOW_DIR)/hold_patch.spef \
+	  $(call openroad,flow/eco_hold_patch.tcl,hold_patch_insert)
+	for corner in fast slow; do \
+	  HOLD_PATCH_STEP=check CORNERS=$$corner PATCH_IN=$@ PATCH_SPEF=$(FLOW_DIR)/hold_patch.spef \
+	    HOLD_PATCH_LIST=$(HOLD_PATCH_LIST) $(call openroad,flow/eco_hold_patch.tcl,hold_patch_check_$$corner) || exit 1; \
+	done
+
 # fill, views and GDS
 # the fakeregfile macros have no layout, so their cells stay empty in the GDS.
 FINAL_DIR := $(FLOW_DIR)/final
@@ -207,13 +226,13 @@ KIT_GDS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gd
 finish: $(FINAL_DIR)/$(DESIGN).gds
 
 $(STAMP_DIR)/finish: flow/finish.tcl flow/setup.tcl constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc \
-  $(FLOW_DIR)/eco_vt_hold.odb $(FINISH_IN) FORCE
+  $(FLOW_DIR)/hold_patch.odb $(FINISH_IN) FORCE
 	+@$(call stamp,THREADS CORNERS FINISH_IN)
 
 $(FINAL_DIR)/$(DESIGN).odb: $(STAMP_DIR)/finish
 	$(call openroad,flow/finish.tcl,finish)
 	cp constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc $(FINAL_DIR)/
-	cp $(FLOW_DIR)/eco_hold.spef $(FINAL_DIR)/$(DESIGN).spef
+	cp $(FLOW_DIR)/hold_patch.spef $(FINAL_DIR)/$(DESIGN).spef
 
 $(STAMP_DIR)/gds: $(FINAL_DIR)/$(DESIGN).odb FORCE
 	+@$(call stamp,)

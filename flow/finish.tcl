@@ -1,6 +1,6 @@
 source flow/setup.tcl
 # a trial may finish another stage's database (FINISH_IN), such as the detailed route before its ECO
-set input $flow_dir/eco_vt_hold.odb
+set input $flow_dir/hold_patch.odb
 if {[info exists ::env(FINISH_IN)] && $::env(FINISH_IN) ne ""} {
   set input $::env(FINISH_IN)
 }

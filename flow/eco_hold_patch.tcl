@@ -1,0 +1,168 @@
+# last hold misses of the routed block, mended by delay buffers ahead of their endpoints
+# The threshold-voltage stages leave hold misses where no cell on the path can change flavour
+# (route trial 8: scan inputs and macro inputs, -6.91 ps at FF). Each such endpoint gets BUFx2
+# buffers in front of it, and only the nets of the new buffers are routed, so no clock wire moves.
+# HOLD_PATCH_STEP=find lists the endpoints with the fast corner alone; HOLD_PATCH_STEP=insert,
+# with the slow corner alone, buffers those whose setup allows it, routes and extracts;
+# HOLD_PATCH_STEP=check reports the result at the corner that it loads.
+source flow/setup.tcl
+load_design $::env(PATCH_IN)
+set ::clock_tree_built 1
+load_constraints constraints/leaf_lb_func.sdc
+release_scan_enable
+read_spef -corner [lindex $corners 0] $::env(PATCH_SPEF)
+set step $::env(HOLD_PATCH_STEP)
+set list $::env(HOLD_PATCH_LIST)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# margins
+# a BUFx2 in RVT with one load adds about 11 ps at FF (the hold round's buffers on route trial 8)
+# and up to 25 ps at SS. The hold margin covers the wires of the new nets.
+set hold_margin 3.0
+set buffer_delay_fast 9.0
+set buffer_delay_slow 25.0
+set setup_margin 30.0
+set buffer_cell BUFx2_ASAP7_75t_R
+
+if {$step eq "check"} {
+  puts "after the hold patch at [lindex $corners 0]:"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  report_checks -path_delay [expr {[lindex $corners 0] eq "fast" ? "min" : "max"}] -group_path_count 10 -format end
+  exit
+}
+
+if {$step eq "find"} {
+  puts "hold at [lindex $corners 0]:"
+  report_worst_slack -min
+  report_tns -min
+  set file [open $list w]
+  set count 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin is_port]} continue
+    set buffers [expr {int(ceil(($hold_margin - [get_property $end slack]) / $buffer_delay_fast))}]
+    puts $file [format "%s %.2f %d" [get_full_name $pin] [get_property $end slack] $buffers]
+    incr count
+  }
+  close $file
+  utl::report "$count hold endpoints under $hold_margin ps"
+  exit
+}
+
+if {$step ne "insert"} {
+  error "HOLD_PATCH_STEP must be find, insert or check, not $step"
+}
+set_routing_resources
+global_route -start_incremental
+
+# state before the patch
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# buffers
+set file [open $list]
+set lines [split [string trim [read $file]] "\n"]
+close $file
+set inserted 0
+set patched 0
+set kept 0
+foreach line $lines {
+  if {$line eq ""} continue
+  lassign $line name slack buffers
+  set pin [get_pins $name]
+  set setup [get_property $pin slack_max]
+  if {$setup ne "INF" && $setup < $setup_margin + $buffers * $buffer_delay_slow} {
+    utl::report [format "%s: hold %.2f ps, setup %.1f ps, kept" $name $slack $setup]
+    incr kept
+    continue
+  }
+  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+  set box [$iterm getBBox]
+  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  for {set index 0} {$index < $buffers} {incr index} {
+    set buffer [format "hold_patch_%d" $inserted]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
+      -buffer_name $buffer -net_name ${buffer}_net
+    incr inserted
+  }
+  incr patched
+}
+utl::report "hold patch: $inserted buffers ahead of $patched endpoints, $kept kept for setup"
+
+# legalize the new cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets of the new cells lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "hold patch: [dict size $touched] nets to route"
+global_route -end_incremental
+
+# the router can stop on a pin without an access point (DRT-1231), on a net that the patch did
+# not touch. The nets of that pin's cell then lose their wires too and the route runs again.
+set reports $flow_dir/reports
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/hold_patch_drc.rpt -droute_end_iter 20 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$message ne "DRT-1231" || $attempt == 5 ||
+      ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
+    error "detailed route of the hold patch stopped: $message"
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::report "DRT-1231 on $name: its nets lose their wires; route again ($attempt)"
+}
+set violations 0
+if {[file exists $reports/hold_patch_drc.rpt]} {
+  set file [open $reports/hold_patch_drc.rpt]
+  set violations [regexp -all {violation type} [read $file]]
+  close $file
+}
+if {$violations} {
+  write_db [file rootname $::env(PATCH_OUT)]_drc.odb
+  error "$violations routing violations remain after the hold patch"
+}
+
+# the database is written before extraction, which drops the router's patches
+write_db $::env(PATCH_OUT)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(PATCH_SPEF_OUT)
