@@ -76,7 +76,10 @@ utl::redirectFileEnd
 
 # congestion
 # a short global route of the placed design, allowed to overflow, gives the congestion estimate.
-global_route -allow_congestion -congestion_iterations 5 -verbose -congestion_report_file $reports/place_congestion.rpt
+# CI's quick placement leaves it out: no check reads it, and it took 6.5 of CI's 22 minutes.
+if {!$quick} {
+  global_route -allow_congestion -congestion_iterations 5 -verbose -congestion_report_file $reports/place_congestion.rpt
+}
 
 # picture
 set dbu [$block getDbUnitsPerMicron]
