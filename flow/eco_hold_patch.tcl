@@ -1,7 +1,9 @@
 # last hold misses of the routed block, mended by delay buffers ahead of their endpoints
 # The threshold-voltage stages leave hold misses where no cell on the path can change flavour
-# (route trial 8: scan inputs and macro inputs, -6.91 ps at FF). Each such endpoint gets BUFx2
-# buffers in front of it, and only the nets of the new buffers are routed, so no clock wire moves.
+# (route trial 8: scan inputs and macro inputs, -6.91 ps at FF). Each such endpoint gets buffers
+# in front of it, and only the nets of the new buffers are routed. The detailed route still
+# passes over the whole block twice (about 20 minutes), but on route trial 8's database it moved
+# no clock pin's arrival at FF by more than 0.26 ps (10,394 pins compared).
 # HOLD_PATCH_STEP=find lists the endpoints with the fast corner alone; HOLD_PATCH_STEP=insert,
 # with the slow corner alone, buffers those whose setup allows it, routes and extracts;
 # HOLD_PATCH_STEP=check reports the result at the corner that it loads.
@@ -20,10 +22,12 @@ set dbu [$block getDbUnitsPerMicron]
 # a BUFx2 in RVT with one load adds about 11 ps at FF (the hold round's buffers on route trial 8)
 # and up to 25 ps at SS. The hold margin covers the wires of the new nets.
 set hold_margin 3.0
+set hold_guard 10.0
 set buffer_delay_fast 9.0
 set buffer_delay_slow 25.0
 set setup_margin 30.0
 set buffer_cell BUFx2_ASAP7_75t_R
+set group_buffer_cell BUFx4f_ASAP7_75t_R
 
 if {$step eq "check"} {
   puts "after the hold patch at [lindex $corners 0]:"
@@ -39,23 +43,53 @@ if {$step eq "find"} {
   puts "hold at [lindex $corners 0]:"
   report_worst_slack -min
   report_tns -min
-  set file [open $list w]
-  set count 0
+
+  # endpoints grouped by the net that drives them
+  # a buffer ahead of one load takes that load's wire off the net, which makes the other loads
+  # faster (route trial 8: a macro input from +3.0 to -4.1 ps), so every load of the net within
+  # the guard of the margin is buffered with it
+  # path ends go stale once pin slacks are asked for, so their endpoints are taken first
+  set endpoints {}
   foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
       -slack_max $hold_margin] {
-    set pin [get_property $end endpoint]
+    lappend endpoints [get_property $end endpoint]
+  }
+  set groups [dict create]
+  foreach pin $endpoints {
     if {[get_property $pin is_port]} continue
-    set buffers [expr {int(ceil(($hold_margin - [get_property $end slack]) / $buffer_delay_fast))}]
-    puts $file [format "%s %.2f %d" [get_full_name $pin] [get_property $end slack] $buffers]
-    incr count
+    set net [get_nets -of_objects $pin]
+    if {[dict exists $groups [get_full_name $net]]} continue
+    set pins {}
+    set worst $hold_margin
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set slack [get_property $load slack_min]
+      if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin + $hold_guard} continue
+      lappend pins [get_full_name $load]
+      set worst [expr {min($worst, $slack)}]
+    }
+    set buffers [expr {int(ceil(($hold_margin - $worst) / $buffer_delay_fast))}]
+    dict set groups [get_full_name $net] [list $pins [format %.2f $worst] $buffers]
+  }
+  set file [open $list w]
+  dict for {net group} $groups {
+    puts $file $group
   }
   close $file
-  utl::report "$count hold endpoints under $hold_margin ps"
+  utl::report "[dict size $groups] nets drive hold endpoints under $hold_margin ps"
   exit
 }
 
 if {$step ne "insert"} {
   error "HOLD_PATCH_STEP must be find, insert or check, not $step"
+}
+set file [open $list]
+set lines [split [string trim [read $file]] "\n"]
+close $file
+if {![llength $lines]} {
+  utl::report "hold patch: no endpoint to buffer"
+  write_db $::env(PATCH_OUT)
+  file copy -force $::env(PATCH_SPEF) $::env(PATCH_SPEF_OUT)
+  exit
 }
 set_routing_resources
 global_route -start_incremental
@@ -67,32 +101,38 @@ foreach inst [$block getInsts] {
 }
 
 # buffers
-set file [open $list]
-set lines [split [string trim [read $file]] "\n"]
-close $file
 set inserted 0
 set patched 0
 set kept 0
 foreach line $lines {
-  if {$line eq ""} continue
-  lassign $line name slack buffers
-  set pin [get_pins $name]
-  set setup [get_property $pin slack_max]
-  if {$setup ne "INF" && $setup < $setup_margin + $buffers * $buffer_delay_slow} {
-    utl::report [format "%s: hold %.2f ps, setup %.1f ps, kept" $name $slack $setup]
-    incr kept
-    continue
+  lassign $line names slack buffers
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach name $names {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup ne "" && $setup < $setup_margin + $buffers * $buffer_delay_slow} {
+      utl::report [format "%s: setup %.1f ps, kept" $name $setup]
+      incr kept
+      continue
+    }
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+    set box [$iterm getBBox]
+    set x [expr {$x + [$box xCenter] / double($dbu)}]
+    set y [expr {$y + [$box yCenter] / double($dbu)}]
+    lappend pins $pin
   }
-  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
-  set box [$iterm getBBox]
-  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  if {![llength $pins]} continue
+  set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
   for {set index 0} {$index < $buffers} {incr index} {
     set buffer [format "hold_patch_%d" $inserted]
-    insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
+    insert_buffer -buffer_cell [expr {[llength $pins] > 2 ? $group_buffer_cell : $buffer_cell}] \
+      -load_pins $pins -location $location \
       -buffer_name $buffer -net_name ${buffer}_net
     incr inserted
   }
-  incr patched
+  incr patched [llength $pins]
 }
 utl::report "hold patch: $inserted buffers ahead of $patched endpoints, $kept kept for setup"
 
