@@ -10,9 +10,14 @@
 source flow/setup.tcl
 load_design $::env(PATCH_IN)
 set ::clock_tree_built 1
+
+# the wires come before the constraints, as in sign-off: the port budgets take their reference
+# register from the mean clock arrival when the SDC is read, and without wires they took one
+# that left scan_in[9] to u_flowlet.way[2].half[1].u_sram.write_enable/SI 10 ps short of
+# sign-off's hold (route trial 8)
+read_spef -corner [lindex $corners 0] $::env(PATCH_SPEF)
 load_constraints constraints/leaf_lb_func.sdc
 release_scan_enable
-read_spef -corner [lindex $corners 0] $::env(PATCH_SPEF)
 set step $::env(HOLD_PATCH_STEP)
 set list $::env(HOLD_PATCH_LIST)
 set block [ord::get_db_block]
