@@ -8,6 +8,9 @@
 # with the slow corner alone, buffers those whose setup allows it, routes and extracts;
 # HOLD_PATCH_STEP=check reports the result at the corner that it loads.
 source flow/setup.tcl
+if {[llength $corners] != 1} {
+  error "the hold patch loads one corner, not: $corners"
+}
 load_design $::env(PATCH_IN)
 set ::clock_tree_built 1
 
@@ -24,23 +27,46 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # margins
-# a BUFx2 in RVT with one load adds about 11 ps at FF (the hold round's buffers on route trial 8)
-# and up to 25 ps at SS. The hold margin covers the wires of the new nets.
+# a BUFx2 or BUFx4f in RVT adds at least 12.8 ps at FF and 30 to 45 ps at SS in the kit's
+# tables; the hold count takes less and the setup test more, so that both err on the safe side.
+# The hold margin covers the wires of the new nets.
 set hold_margin 3.0
 set hold_guard 10.0
 set buffer_delay_fast 9.0
-set buffer_delay_slow 25.0
+set buffer_delay_slow 45.0
 set setup_margin 30.0
 set buffer_cell BUFx2_ASAP7_75t_R
 set group_buffer_cell BUFx4f_ASAP7_75t_R
 
+# the check fails on a hold miss at either corner, a setup miss at SS, or a slew, capacitance
+# or fanout limit broken
 if {$step eq "check"} {
-  puts "after the hold patch at [lindex $corners 0]:"
+  set corner [lindex $corners 0]
+  puts "after the hold patch at $corner:"
   report_worst_slack -max
   report_tns -max
   report_worst_slack -min
   report_tns -min
-  report_checks -path_delay [expr {[lindex $corners 0] eq "fast" ? "min" : "max"}] -group_path_count 10 -format end
+  report_checks -path_delay [expr {$corner eq "fast" ? "min" : "max"}] -group_path_count 10 -format end
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set limits [utl::teeStringEnd]
+  set misses {}
+  set hold [sta::worst_slack_cmd min]
+  if {$hold < 0} {
+    lappend misses [format "hold %.2f ps" [expr {$hold * 1e12}]]
+  }
+  set setup [sta::worst_slack_cmd max]
+  if {$corner eq "slow" && $setup < 0} {
+    lappend misses [format "setup %.2f ps" [expr {$setup * 1e12}]]
+  }
+  if {[regexp {VIOLATED} $limits]} {
+    lappend misses "electrical limits"
+  }
+  if {[llength $misses]} {
+    error "the hold patch misses at $corner: [join $misses {, }]"
+  }
+  utl::report "hold patch at $corner: hold and setup met, no electrical limit broken"
   exit
 }
 
@@ -61,7 +87,10 @@ if {$step eq "find"} {
   }
   set groups [dict create]
   foreach pin $endpoints {
-    if {[get_property $pin is_port]} continue
+    if {[get_property $pin is_port]} {
+      utl::warn FLW 1 "output [get_full_name $pin] misses hold and gets no buffer here"
+      continue
+    }
     set net [get_nets -of_objects $pin]
     if {[dict exists $groups [get_full_name $net]]} continue
     set pins {}
@@ -111,24 +140,30 @@ set patched 0
 set kept 0
 foreach line $lines {
   lassign $line names slack buffers
+  # a group is buffered whole or not at all, since a load left behind gets faster
   set pins {}
-  set x 0.0
-  set y 0.0
+  set short {}
   foreach name $names {
     set pin [get_pins $name]
     set setup [get_property $pin slack_max]
     if {$setup ne "INF" && $setup ne "" && $setup < $setup_margin + $buffers * $buffer_delay_slow} {
-      utl::report [format "%s: setup %.1f ps, kept" $name $setup]
-      incr kept
-      continue
+      lappend short [format "%s (setup %.1f ps)" $name $setup]
     }
+    lappend pins $pin
+  }
+  if {[llength $short]} {
+    utl::warn FLW 2 "[llength $names] loads kept without a buffer for setup: [join $short {, }]"
+    incr kept [llength $names]
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
     set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
     set box [$iterm getBBox]
     set x [expr {$x + [$box xCenter] / double($dbu)}]
     set y [expr {$y + [$box yCenter] / double($dbu)}]
-    lappend pins $pin
   }
-  if {![llength $pins]} continue
   set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
   for {set index 0} {$index < $buffers} {incr index} {
     set buffer [format "hold_patch_%d" $inserted]
@@ -140,6 +175,12 @@ foreach line $lines {
   incr patched [llength $pins]
 }
 utl::report "hold patch: $inserted buffers ahead of $patched endpoints, $kept kept for setup"
+if {!$inserted} {
+  global_route -end_incremental
+  write_db $::env(PATCH_OUT)
+  file copy -force $::env(PATCH_SPEF) $::env(PATCH_SPEF_OUT)
+  exit
+}
 
 # legalize the new cells only
 set locked {}
@@ -178,6 +219,7 @@ global_route -end_incremental
 # the router can stop on a pin without an access point (DRT-1231), on a net that the patch did
 # not touch. The nets of that pin's cell then lose their wires too and the route runs again.
 set reports $flow_dir/reports
+file delete $reports/hold_patch_drc.rpt
 for {set attempt 1} {$attempt <= 5} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/hold_patch_drc.rpt -droute_end_iter 20 -verbose 1} message]
@@ -187,7 +229,11 @@ for {set attempt 1} {$attempt <= 5} {incr attempt} {
       ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
     error "detailed route of the hold patch stopped: $message"
   }
-  foreach iterm [[$block findInst $name] getITerms] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "detailed route of the hold patch stopped on a pin of $name, which is not in the block"
+  }
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
