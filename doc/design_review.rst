@@ -486,8 +486,10 @@ shows it before the next full run.
        threshold-voltage stage makes LVT cells on the last hold paths RVT.
        Route trial 8 still missed by -9.26 ps after the route and -7.80 ps
        after that stage, which also made capturing registers RVT with a
-       longer hold time. Open.
-     - route trial 8 record
+       longer hold time. From ``2023a55`` the stage leaves capturing
+       registers alone, and a hold patch stage after it buffers the last
+       endpoints under 3 ps and routes only the new nets (K6, K7).
+     - route trial 8 and 9 records
    * - K2
      - The register ``quant_shift_replica[18]`` (SDFHx1) drove 8 loads 47 um
        away from the west end of its net, where its input pulled it at no
@@ -537,4 +539,110 @@ shows it before the next full run.
        leaves one more level than the quadrant that was not split, and the
        ungated port registers then spread over 51 ps.
      - own clock-slew report by level
+   * - K6
+     - The flow's stages read the constraints before the extracted wires.
+       The port budgets take their reference register from the mean clock
+       arrival when the SDC is read, so without wires they timed the ports
+       against another register than sign-off does. On route trial 8's
+       first patched database the hold patch saw the path from
+       ``scan_in[9]`` at +3 ps or more where sign-off read -7.03 ps.
+     - high
+     - The hold patch reads the SPEF first, as sign-off does, and then
+       lists the same endpoints and slack as sign-off. The ECO rounds and
+       the threshold-voltage stages still read the constraints first; the
+       hold patch after them is timed as sign-off is.
+     - route trial 9 record
+   * - K7
+     - A hold buffer ahead of one load of a multi-load net takes that
+       load's wire off the net, so the other loads get faster. On route
+       trial 8 a macro input went from +3.04 to -4.10 ps at FF that way.
+     - medium
+     - The hold patch buffers every load of the net within 10 ps of its
+       margin together, and its check times the whole block afterwards.
+     - route trial 9 record
 
+Review of the hold patch stage
+------------------------------
+
+The hold patch stage (``flow/eco_hold_patch.tcl``) was reviewed from its
+script, the Makefile recipe, the constraints and the kit's Liberty, by a
+review with no part in writing it, before the closing run used it. Nothing
+was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The check step only printed its figures, so a hold or setup miss or a
+       broken slew, capacitance or fanout limit still gave a database that
+       fill and sign-off took.
+     - high
+     - The check fails on a hold miss at either corner, a setup miss at SS
+       and any electrical violator.
+     - seen to fail at FF on route trial 8's first patched database
+       (-7.03 ps), and to pass at SS there
+   * - H2
+     - A load under the margin that failed the setup test stayed on the
+       net while the rest of its group moved behind the buffer, which makes
+       it faster.
+     - high
+     - A group is buffered whole or not at all, and a group left alone is
+       named in the log.
+     - the stage's check (H1)
+   * - H3
+     - Output ports that miss hold were skipped without a word.
+     - medium
+     - They are named in the log, and the check fails on them.
+     - the stage's check (H1)
+   * - H4
+     - The stage times func alone, where shift has its own port budgets
+       from the scan clock's mean arrival.
+     - medium
+     - Not made. On route trial 8's first patched database sign-off read
+       -7.12 ps in shift against -7.03 ps in func, on the same endpoints.
+     - sign-off's slack check in both modes
+   * - H5
+     - Loads 13 ps or more above the margin stay on the driving net, whose
+       wire is routed again, so they get faster.
+     - medium
+     - The check times the whole block after the route.
+     - the stage's check (H1)
+   * - H6
+     - The delays counted per buffer were below the kit's tables: at least
+       12.8 ps at FF and 30 to 45 ps at SS against 9 and 25 ps.
+     - medium
+     - Setup is tested at 45 ps a buffer. The hold count keeps 9 ps, which
+       can only give more delay than needed, and setup is tested for it.
+     - the stage's check (H1)
+   * - H7
+     - A group has no limit on its loads, and one BUFx4f drives them all.
+     - medium
+     - Not made. The largest group on route trial 8 had 9 loads (macro
+       inputs that a BUFx8 drove before), and the check fails on any
+       electrical violator.
+     - the stage's check (H1)
+   * - H8
+     - The retry on DRT-1231 takes the wires off every net of the cell,
+       clock nets included, and nothing checks that clock arrivals stay
+       where they were.
+     - medium
+     - A cell missing from the block now stops the retry. Clock nets are
+       still routed again if the router stops on one of their pins. Open.
+     - the stage's check (H1); route trial 8's patch needed no retry
+   * - H9
+     - The stage did not insist on one corner, kept an old router report
+       and did not check parasitic annotation. Its stamp does not name the
+       hold round's SPEF or the port-budget procedures of the sign-off
+       installation.
+     - low
+     - One corner is required and the old report is removed. The SPEF
+       changes only with the hold round's database, which the stamp names
+       through the threshold-voltage stages. Annotation is left to
+       sign-off's parasitics check.
+     - sign-off's parasitics check
