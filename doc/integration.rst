@@ -7,13 +7,12 @@ die, and the chip top places it eight times, once for each pipeline. Every
 copy is the same layout and the same netlist. This document gives what the top
 must provide for each copy and what it may rely on.
 
-Figures measured on a layout come from route trial 8, the closing run, and its
-final database after the two threshold-voltage stages. That database is not
-signed off. Sign-off gives SIGNOFF OPEN with hold at FF open (-7.80 ps on 39
-endpoints), while setup, data slew, clock slew and IR drop pass. The project's
-own check of the clock spread across the port registers fails as well (67.7 ps
-at SS against 30 ps). Each measured figure is given once, in a table that
-names its source, so that the tables can be refreshed from the closing run.
+Figures measured on a layout come from route trial 9, the closing run, and its
+final database after the hold patch. Sign-off gives SIGNOFF PASS on it. The
+project's own check of the clock spread across the port registers fails
+(67.6 ps at SS against 30 ps), while sign-off's port-skew check passes. Each
+measured figure is given once, in a table that names its source, so that the
+tables can be refreshed from the closing run.
 Budgets and rules come from the Leaf load balancer specification and do not
 change with a run.
 
@@ -155,22 +154,22 @@ block has its own M7 power straps.
      - source
    * - bands
      - 16, each crossing the die from the south edge to the north edge
-     - grid report, route trial 8
+     - grid report, route trial 9
    * - width
      - 4.032 um, edges between tracks
-     - floorplan check, route trial 8
+     - floorplan check, route trial 9
    * - pitch
      - 12.096 um
-     - floorplan check, route trial 8
+     - floorplan check, route trial 9
    * - first band
      - from x = 4.016 um to 8.048 um
-     - grid report, route trial 8
+     - grid report, route trial 9
    * - last band
      - from x = 185.456 um to 189.488 um
-     - grid report, route trial 8
+     - grid report, route trial 9
    * - reserved tracks
      - 1,008 of 2,963 M7 tracks (34.0%)
-     - floorplan check, route trial 8
+     - floorplan check, route trial 9
 
 Power grid and IR drop
 ----------------------
@@ -205,9 +204,9 @@ M9 straps as the VDD and VSS pins and the M8 straps as obstructions.
      - x = 3.080 um
      - 31, 31
 
-The strap figures come from the grid report of route trial 8. Each bump lands
+The strap figures come from the grid report of route trial 9. Each bump lands
 on a 16 um pad on M9, and its feed points are its own net's M9 strap points
-under the pad, every 2 um along each strap. The feed points of route trial 8
+under the pad, every 2 um along each strap. The feed points of route trial 9
 are, by bump (grid report):
 
 .. list-table::
@@ -250,24 +249,24 @@ copy at once.
    * - power of the sustained workload (``test=workload``, mode ``func``, TT,
        0.7 V), carried by each rail
      - 124.9 mW
-     - sign-off, route trial 8
+     - sign-off, route trial 9
    * - of which the twelve register-file macros
      - 98.4 mW
-     - sign-off, route trial 8
+     - sign-off, route trial 9
    * - power at 1.25 times the workload
      - 156.1 mW
-     - grid report, route trial 8
+     - grid report, route trial 9
    * - current in each rail at 1.25 times the workload
      - 223.0 mA
-     - grid report, route trial 8
+     - grid report, route trial 9
    * - worst static drop on VDD at 1.25 times the workload
      - 17.05 mV (2.44% of 0.7 V) at (60.016, 111.168) um on M1, in the east
        macro of the to-leaf pair
-     - grid report, route trial 8
+     - grid report, route trial 9
    * - worst static drop on VSS at 1.25 times the workload
      - 16.90 mV (2.41% of 0.7 V) at (134.352, 3.240) um on M1, at the clock
        buffer ``clkbuf_macro_6`` in the channel of flowlet way 3
-     - grid report, route trial 8
+     - grid report, route trial 9
 
 Clocks and timing at the boundary
 ---------------------------------
@@ -309,7 +308,7 @@ of the tree is given by the models as the clock tree path of ``clk``.
      - 275.8 ps
      - 391.1 ps
      - 394.8 ps
-     - 369.2 ps
+     - 369.5 ps
      - -65.3 ps
      - 180.7 ps
    * - TT (0.70 V, 25 C)
@@ -317,7 +316,7 @@ of the tree is given by the models as the clock tree path of ``clk``.
      - 209.2 ps
      - 296.2 ps
      - 287.7 ps
-     - 267.1 ps
+     - 267.3 ps
      - -58.7 ps
      - 144.0 ps
    * - FF (0.77 V, 0 C)
@@ -325,15 +324,15 @@ of the tree is given by the models as the clock tree path of ``clk``.
      - 169.0 ps
      - 245.7 ps
      - 227.2 ps
-     - 209.9 ps
+     - 210.2 ps
      - -52.2 ps
      - 127.7 ps
 
 The capacitance, the earliest and latest register (the ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of ``clk``) and the ``clk_axi_en`` arcs come
-from the late timing models of route trial 8, and the setup and hold figures
+from the late timing models of route trial 9, and the setup and hold figures
 are the worse of rise and fall. The mean arrivals come from the sign-off
-timing of route trial 8, which applies the constraints' on-chip variation. A
+timing of route trial 9, which applies the constraints' on-chip variation. A
 negative setup time means that ``clk_axi_en`` may settle after the ``clk``
 edge at the pin, because the divider's gate takes the clock late in the tree.
 
@@ -385,13 +384,11 @@ south edge's budget, and in ``shift`` the functional ports keep their ``func``
 budgets against ``scan_clk``.
 
 The block's own timing in sign-off is given below, as worst slack in ps. The
-hold miss at FF reaches 39 endpoints in ``func`` and 41 in ``shift``. In
-``func``, 21 of them lie inside the block, at scan inputs of registers and at
-inputs of flowlet way 2's macros. The other 18 start at input ports. Seventeen
-of these start at ``ul_tx_valid`` and ``ul_tx_bytes`` and end at registers of
-the uplink rate estimators (worst -3.37 ps), and one starts at ``scan_in[9]``
-(-6.94 ps). Hold at those ports therefore depends on the top's timing of
-them.
+last hold margin at FF, +2.85 ps, lies at inputs of flowlet way 2's macros
+inside the block. Input ports reach it within about 3 ps too: the paths from
+``ul_tx_valid`` and ``ul_tx_bytes`` to the uplink rate estimators read
++3.0 ps at FF, against the budgets' minimum delay of 0 outside, so the top
+must not deliver those inputs earlier than the block's constraints assume.
 
 .. list-table::
    :header-rows: 1
@@ -403,23 +400,23 @@ them.
      - ``shift`` hold
      - source
    * - SS
-     - +7.4
-     - +23.08
-     - +3,834.9
-     - +22.86
-     - sign-off, route trial 8
+     - +7.36
+     - +23.76
+     - +3,836.3
+     - +23.54
+     - sign-off, route trial 9
    * - TT
      - +137.3
-     - +3.74
-     - +3,926.7
-     - +3.74
-     - sign-off, route trial 8
+     - +13.51
+     - +3,927.5
+     - +13.51
+     - sign-off, route trial 9
    * - FF
      - +201.1
-     - -7.80
-     - +3,977.9
-     - -7.80
-     - sign-off, route trial 8
+     - +2.85
+     - +3,978.5
+     - +2.85
+     - sign-off, route trial 9
 
 Resets
 ------
@@ -507,19 +504,19 @@ chain of odd length gives out the complement of what was shifted in.
    * - 0 to 5
      - 625
      - inverted
-     - scan chain file, route trial 8
+     - scan chain file, route trial 9
    * - 6 to 15
      - 624
      - same polarity
-     - scan chain file, route trial 8
+     - scan chain file, route trial 9
    * - all 16
      - 9,990 in all, every flip-flop of the block
      -
-     - scan chain file, route trial 8
+     - scan chain file, route trial 9
 
 The chains are stitched from the placement of each run, so their order
 changes from run to run, and they stay balanced within one flip-flop. The scan
-shift simulation of the final netlist of route trial 8 passes through all 16
+shift simulation of the final netlist of route trial 9 passes through all 16
 chains.
 
 Production macros

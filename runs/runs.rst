@@ -262,6 +262,15 @@ utilization of the core.
      - 0 (global route)
      - 0 (router, round 10; ECO route)
      - 85,555 cells, 59.8%
+   * - route trial 9 (placement 18), ``make signoff``
+     - f3454d0 (flow of 0cd27fd)
+     - whole sign-off after the ECO, both threshold-voltage stages and the hold patch (SIGNOFF PASS, 28 passed)
+     - -9.6 (placement); -37.8 (global route); -89.7 (extracted, before the ECO); +7.36 (sign-off, SS)
+     - 0 (sign-off)
+     - +2.85 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router, round 10; ECO route; hold patch route)
+     - 85,659 cells, 59.9%
 
 RTL freeze
 ----------
@@ -312,3 +321,6 @@ Records
 - `route_trial_8.rst`: the closing run, with the trials on route trial 7's
   databases behind each fix, both threshold-voltage stages, the worst hold
   path, the port-register groups and the IR maps of both rails
+- `route_trial_9.rst`: the closing run, with the hold patch stage developed
+  on route trial 8's database, the constraints-before-wires fault that its
+  first sign-off found, the port-register groups and the CI time

@@ -8,55 +8,55 @@ egress descriptor whose spine-folded metric and piggybacked feedback update
 its leaf tables. It is a flat ASAP7 block at 1.125 GHz with twelve 1R1W
 register-file macros, placed eight times by the chip top.
 
-![leaf_lb, route trial 8: twelve register-file macros in six pairs, cell rows, the reserved M7 bands and the M8/M9 supply straps](runs/route_trial_8_overview.png)
+![leaf_lb, route trial 9: twelve register-file macros in six pairs, cell rows, the reserved M7 bands and the M8/M9 supply straps](runs/route_trial_9_overview.png)
 
-The block is **not signed off**. Route trial 8 is the closing run: `make
-signoff THREADS=12 SIGNOFF_ARGS=--record` from an empty build folder (RTL
-`f3454d0`). Its stages through the threshold-voltage ECO ran on `d23624a`;
-the hold threshold-voltage stage, fill, GDS, the whole sign-off, the own
-checks and the views then ran on `68830f5` in the same folder, where make
-redid no earlier stage because none of their inputs had changed (the commits
-between them change the bench, the views, documents and `signoff/pending`).
-Sign-off gives **SIGNOFF OPEN** with 27 checks passed and one open: hold at
-FF, -7.80 ps on 39 endpoints (`signoff/pending`). The own check of the port
-registers' spread fails (67.7 ps at SS against 30 ps). Every other sign-off
-check and own check passes. The bench figures come from commit `3989ce3`'s
-bench (RTL `f3454d0`), and every other figure from route trial 8;
-`runs/runs.rst` and `runs/route_trial_8.rst` give the runs.
+The block is **signed off**: route trial 9, `make signoff THREADS=12
+SIGNOFF_ARGS=--record` from an empty build folder (RTL `f3454d0`, flow of
+`0cd27fd`), gives **SIGNOFF PASS** with 28 checks passed and none open.
+Make was started on `fd210e2`; the hold patch script changed three times
+before make reached it, and the checkout followed, so every stage read the
+content of `0cd27fd` (the Makefile is the same in all four commits). One
+own check fails: the port registers' clock spread, 67.6 ps at SS against the
+specification's 30 ps (`signoff/pending`), while sign-off's own port-skew
+check passes at 43.2 ps. The bench figures come from commit `3989ce3`'s
+bench (RTL `f3454d0`) and sign-off's bench run on route trial 9, and every
+other figure from route trial 9; `runs/runs.rst` and
+`runs/route_trial_9.rst` give the runs.
 
-| target | specification | measured (route trial 8) | status |
+| target | specification | measured (route trial 9) | status |
 |---|---|---|---|
 | ingress and egress rate, sustained workload | 100% | 100% and 100% (bench, `test=workload`, on the RTL); the final netlist passes every bench run in gate-level simulation | met |
 | latency, descriptor in to decision out | at most 8 cycles | 6 cycles (bench) | met |
-| core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | +7.4 ps at SS, +137 ps at TT, +201 ps at FF (sign-off) | met |
-| hold | WNS >= 0 | -7.80 ps at FF on 39 endpoints in func: 6 scan inputs (worst `u_leaf_tables.aging_row[3]/SI`), 15 inputs of way 2's macros, 17 uplink estimator registers from `ul_tx_valid` and `ul_tx_bytes` (worst -3.37 ps), 1 from `scan_in[9]`; +3.7 ps at TT, +23.1 ps at SS (sign-off) | open |
+| core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | +7.36 ps at SS, +137.3 ps at TT, +201.1 ps at FF (sign-off) | met |
+| hold | WNS >= 0 | +2.85 ps at FF, +13.5 ps at TT, +23.8 ps at SS in func, and the same at FF and TT in shift (sign-off) | met |
 | routing | no overflow, no DRC | no global-route overflow, no router violation; sign-off's routing, DRC and LVS pass | met |
 | data slew | 0.32 ns | sign-off's electrical check passes; no register output over 304 ps, worst 235 ps (threshold-voltage stage report) | met |
 | clock slew | 60 ps at TT | sign-off's clocks check passes; worst register or macro clock pin 46.8 ps at TT | met |
-| port-register skew | within 30 ps | sign-off's port skew passes; own check 67.7 ps spread at SS and 60.7 ps at FF | open |
+| port-register skew | within 30 ps | sign-off's port skew passes (43.2 ps against its 44.4 ps); own check 67.6 ps spread at SS and 60.6 ps at FF | open |
 | SLVT share | at most 25% | 3.4% (own check) | met |
 | clock-gated flip-flops | at least 80% | 94.6% (own check) | met |
-| static IR drop at 1.25 x peak power | 3% (19 mV) per rail | sign-off 1.95% (13.6 mV) at the workload's 124.9 mW; 17.0 mV on VDD and 16.9 mV on VSS at 1.25 times (own IR report) | met |
-| outline | 1.5:1 at 52%, at most 23,964 um2 | 189.648 x 126.360 um (23,963.9 um2), frozen at `f3454d0`; 59.8% after the ECO | met |
-| cells | about 48,000 (ceiling 96,000); revised estimate 54,000 | 62,647 logic cells, 85,555 cells in all on the final database | see `doc/specification.rst`, Size |
+| static IR drop at 1.25 x peak power | 3% (19 mV) per rail | sign-off 1.95% (13.6 mV) at the workload's 124.9 mW; 17.05 mV on VDD and 16.90 mV on VSS at 1.25 times (own IR report) | met |
+| outline | 1.5:1 at 52%, at most 23,964 um2 | 189.648 x 126.360 um (23,963.9 um2), frozen at `f3454d0`; 59.9% after the ECO | met |
+| cells | about 48,000 (ceiling 96,000); revised estimate 54,000 | 62,647 logic cells, 85,659 cells in all on the final database | see `doc/specification.rst`, Size |
 
 ## Status
 
 Closed: specification and interface, review tables, reference model, RTL at
 full size, testbench (14 runs, all passing), coverage (100% of lines, 99.7%
 of branches), mutants (96.7% of all and 100% of control mutants caught),
-constraints of both modes, the flow from synthesis through the timing ECO
-and the two threshold-voltage stages to fill and GDS, `make signoff` from an
-empty build folder, setup at every corner, data and clock slew, the power
-grid against the IR limit and goal, the outline goal, the hand-off views
-with their checks, and the project's own checks with their self-tests. On
-route trial 8 sign-off passes lock, size, placement, structure, grid,
-design, crossings, equivalence, bench, coverage, LVS, parasitics,
-electrical, corners, macros, DRC, power, mutants, routing, RTL, IR,
-gate-level simulation, exceptions, clocks, constrained, SDC and goals. The
-own checks pass the floorplan (placed and final), the scan shift through
-all 16 chains of the final netlist, the four-state reset run, the SLVT and
-clock-gated shares and the IR report.
+constraints of both modes, the flow from synthesis through the timing ECO,
+the two threshold-voltage stages and the hold patch to fill and GDS, `make
+signoff` from an empty build folder, setup and hold at every corner in both
+modes, data and clock slew, the power grid against the IR limit and goal,
+the outline goal, the hand-off views with their checks, and the project's
+own checks with their self-tests. On route trial 9 sign-off passes lock,
+size, placement, structure, grid, design, crossings, equivalence, bench,
+coverage, LVS, parasitics, electrical, slack, corners, macros, DRC, power,
+mutants, routing, RTL, IR, gate-level simulation, exceptions, clocks,
+constrained, SDC and goals. The own checks pass the floorplan (placed and
+final), the scan shift through all 16 chains of the final netlist, the
+four-state reset run on the RTL and on the final netlist, the SLVT and
+clock-gated shares and the IR report. CI passes within 20 minutes.
 
 RTL freeze: the RTL is frozen at `f3454d0`. The outline that the
 specification's utilization gives from its scan netlist (8,944.8 um2 of
@@ -66,30 +66,20 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 
 Open:
 
-- Hold at FF, -7.80 ps (`signoff/pending`). The ECO's hold round repairs on
-  the detailed route's wires, and the whole-block route after it moves the
-  clock wires: on route trial 7 a 10 ps margin left -3.35 ps, and on route
-  trial 8 a 16 ps margin left -9.26 ps, at way 2's macro inputs and on scan
-  shifts. A route that keeps the clock nets' wires stopped with DRT-0206.
-  The hold threshold-voltage stage then brought -9.26 to -7.80 ps (TNS -567
-  to -42 ps) without moving a wire. It also swapped capturing
-  registers to RVT, whose scan-input hold time at FF is 10.1 ps against
-  about 5.5 ps for LVT, and the worst path now ends at such a register
-  (`u_leaf_tables.aging_row[3]/SI`). From `2023a55` the stage leaves a
-  path's capturing register alone. On route trial 8's database that gives
-  -6.91 ps at FF (TNS -31 ps) in the stage's own check at FF; it has not
-  run through fill and sign-off. The next round repairs
-  the last misses after the final route, with a route of the changed nets
-  alone.
-- Port-register spread (own check), 67.7 ps at SS and 60.7 ps at FF. The
-  tree stage now delays gated groups of port registers to meet the ungated
-  one, but it judges them on placement wire estimates, which put the
-  `u_ingress.u_stage0_gate` group 5.9 ps after the ungated group where the
-  extracted wires put it 31.6 ps after it. The ECO can only add delay, so
-  that group stays late. Route trial 7 gave 52.9 ps without the step.
-- The level-2 nets of the ungated register tree read up to 103 ps of slew at
-  TT at the leaf buffers' inputs, and the clock port's net 76 ps at the root
-  buffer (own clock-slew report by level). Sign-off's clocks check reads
+- Port-register spread (own check), 67.6 ps at SS and 60.6 ps at FF against
+  30 ps. The ungated register tree alone spreads over 67.6 ps: one late leaf
+  with two registers (`stage0_valid`, 466.0 ps; its leaf buffer's input
+  reads 103.2 ps of slew at TT, the worst of the tree) and one early one
+  (`decided_valid`, 398.4 ps) set the ends, and the gated groups lie within
+  them (`u_ingress.u_stage0_gate` 442.6 to 454.4 ps, `u_ingress.u_output_gate`
+  403.7 to 416.7 ps). The tree stage delays gated groups to meet the
+  ungated one, but judges them on placement wire estimates; four attempts
+  at the tree stage are in route trial 8's record, and route trial 7 gave
+  52.9 ps without the step. The tree stage needs to build the port
+  registers' leaves to one arrival on extracted wires.
+- The level-2 nets of the ungated register tree read up to 103.2 ps of slew
+  at TT at the leaf buffers' inputs, and the clock port's net 76.4 ps at the
+  root buffer (own clock-slew report by level, route trial 9). Sign-off's clocks check reads
   register and macro clock pins, where the worst is 46.8 ps.
 - Review row P5 (no macro check in the age array's row lookup) stays open.
 - One mutant survives: an inverted write clock on one leaf-table macro. The
@@ -101,21 +91,25 @@ energy (6.1 mW at 1.125 GHz) and the specification's 2.0 mW together, and
 the grid is sized for that figure. The clock-slew own check is not
 applicable, because the SDCs set no clock-path slew limit; it reports the
 worst slew at each level of the tree. The four-state reset simulation runs
-on the design as Yosys reads it, because Icarus cannot parse two RTL files.
+twice: on the RTL as Yosys reads it (Icarus cannot parse two RTL files) and
+on the final netlist, with the kit's cells modelled from their Liberty
+functions at check time.
 
-## Release 1.0
+## Release
 
-Release 1.0 is commit `68830f5`, on which `make signoff` gave the figures
-above (route trial 8; its earlier stages ran on `d23624a` in the same build
-folder with the same inputs). It is **not signed off**: sign-off is OPEN with
-hold at FF (-7.80 ps, 39 endpoints), and the own check of the port
-registers' spread fails (67.7 ps at SS, 60.7 ps at FF, against 30 ps).
-`signoff run --release` was not run on it, since an open item fails it. The
-later commits change documents, run records, `signoff/pending` texts and
-the hold threshold-voltage stage (`2023a55`, not yet run through sign-off).
+Release 1.1 is commit `0cd27fd`, on which `make signoff` from an empty build
+folder gave the figures above (route trial 9) and **SIGNOFF PASS**.
+`signoff run signoff/leaf_lb.toml --release` on route trial 9's build
+folder (its own `--out`) gives SIGNOFF PASS as well, 29 checks passed, with
+the release bars and the recorded figures compared. The own check of the
+port registers' spread fails on it (67.6 ps at SS, 60.6 ps at FF, against
+30 ps), and stands in `signoff/pending`.
+Release 1.0 (`68830f5`, route trial 8) was not signed off: hold at FF missed
+by 7.80 ps. The commits after `0cd27fd` change documents and run records
+only.
 
 The chip team takes the views that `make views` builds from that database
-into `build/flow/views` (see `doc/integration.rst`). On route trial 8 every
+into `build/flow/views` (see `doc/integration.rst`). On route trial 9 every
 view check passes: the LEF against the database (874 pins, sides, layers,
 size, the 16 M7 bands free), each Liberty view against OpenSTA on the final
 netlist and SPEF at SS, TT and FF (1,396 port times a corner, largest
@@ -123,15 +117,14 @@ difference 0.000 ps), and the six standalone SDCs in a fresh `sta` with no
 message. The grid report gives 124.9 mW a rail at the workload, 156.1 mW at
 1.25 times, and a worst drop at 1.25 times of 17.05 mV on VDD at a leaf-table
 macro (60.0, 111.2 um) and 16.90 mV on VSS at `clkbuf_macro_6`
-(134.4, 3.2 um); the maps are `runs/route_trial_8_ir_vdd.png` and
-`runs/route_trial_8_ir_vss.png`. Memory BIST over all twelve macros passes
+(134.4, 3.2 um); the maps are `runs/route_trial_9_ir_vdd.png` and
+`runs/route_trial_9_ir_vss.png`. Memory BIST over all twelve macros passes
 in sign-off's gate-level simulation of the final netlist from four starts
 (`gatesim/final/run.test=bist.seed1.log`: "bist ended after 5062 cycles with
 0 mismatches", then "BENCH PASS"; the bench fails on `bist_fail` or a late
-`bist_done`). The scan shift through all 16 chains passes on the final netlist
-(11,034 bits over 1,314 shifts, own check). The four-state reset run
-passes on the RTL as Yosys reads it; it has not run on the final netlist,
-which stays open.
+`bist_done`). On the final netlist the scan shift passes through all 16
+chains (11,034 bits over 1,314 shifts) and the four-state reset run leaves
+no control output unknown after reset (own checks).
 The register-file macros have a typical timing view only, no layout and no
 power data of their own, so paths through them and their power are
 estimates, and their cells are empty in the GDS.
@@ -145,10 +138,10 @@ is the project's sign-off. The ASAP7 platform is read where it is installed
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants beside the flow through placement (without timing weights or timing repair), the bump map against the committed one, the early sign-off of constraints and taps, and the floorplan check with its self-test (on a clean clone with an empty HOME, four threads: 19.2 minutes for commit `ac40f22` beside route trial 8's detailed route on 12 threads, and 21.9 minutes for `04f096b` with a 4-thread timing session beside its first minutes, so the 20-minute aim is not met reliably; the commits after `04f096b` change the hold threshold-voltage stage, which CI does not run, and documents) |
+| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants beside the flow through placement (without timing weights, timing repair or the congestion estimate), the bump map against the committed one, the early sign-off of constraints and taps, and the floorplan check with its self-test (on a clean clone with an empty HOME, four threads: 14.2 minutes for commit `84fb965` beside route trial 9's ECO hold round on 12 threads, and 17.9 minutes for `43c3dee` beside route trial 9's first stages on 12 threads and a detailed route on 8; 21.9 minutes for `04f096b`, before the congestion estimate left CI) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement (with the scan chains stitched again from it), placement repair |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree, global route with repair, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session; the hold round routes the whole block once for both), the threshold-voltage stages for the last setup and slew misses (LVT to SLVT) and hold misses (LVT to RVT) without new wires, fill and GDS |
-| `make signoff` | every stage to GDS, the whole sign-off run, the own checks and the hand-off views with their checks, which run whatever sign-off's verdict (`SIGNOFF_ARGS=--record` records the figures); route trial 8 took about 3 hours on 12 threads from an empty folder to GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree, global route with repair, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session; the hold round routes the whole block once for both), the threshold-voltage stages for the last setup and slew misses (LVT to SLVT) and hold misses (LVT to RVT) without new wires, the hold patch (buffers ahead of the last hold endpoints under 3 ps at FF, with only their nets routed; its check fails on any hold, setup or electrical miss), fill and GDS |
+| `make signoff` | every stage to GDS, the whole sign-off run, the own checks and the hand-off views with their checks, which run whatever sign-off's verdict (`SIGNOFF_ARGS=--record` records the figures); route trial 9 took 3 h 39 min on 12 threads from an empty folder to GDS and 3 h 54 min to the sign-off verdict |
 | `make views`, `make views-check` | the hand-off views from the final database into `build/flow/views` (GDS, LEF, Liberty late and early views and SPEF at SS, TT and FF, netlists, standalone SDCs, pin order, grid report) and their checks; `make views-check-selftest` shows each check failing on a bad input |
 | `make overview` | the layout picture at the top of this page, from the final database |
 | `make own-checks` | the project's own checks; `make own-checks-selftest` shows each failing on a bad input, and runs `check-restitch`, the scan-restitching case |
