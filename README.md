@@ -105,8 +105,8 @@ the release bars and the recorded figures compared. The own check of the
 port registers' spread fails on it (67.6 ps at SS, 60.6 ps at FF, against
 30 ps), and stands in `signoff/pending`.
 Release 1.0 (`68830f5`, route trial 8) was not signed off: hold at FF missed
-by 7.80 ps. The commits after `0cd27fd` change documents and run records
-only.
+by 7.80 ps. The commits after `0cd27fd` change documents, run records and
+the text of the pending row only.
 
 The chip team takes the views that `make views` builds from that database
 into `build/flow/views` (see `doc/integration.rst`). On route trial 9 every
