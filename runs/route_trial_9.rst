@@ -134,6 +134,11 @@ Sign-off (``runs/signoff.csv``):
      - not recorded
      - 593,532 um, 938,407
 
+The own checks and the views followed in the same make run. Every view
+check passed (LEF, Liberty at SS, TT and FF against OpenSTA with a largest
+difference of 0.000 ps, six standalone SDCs). The own port-skew check
+failed, so make ended with an error after the views (252 min in all).
+
 ``signoff run --release`` then ran on this run's build folder with its own
 ``--out``: SIGNOFF PASS, 29 passed (the record check passes too, against the
 row that ``--record`` wrote).

@@ -103,7 +103,9 @@ folder gave the figures above (route trial 9) and **SIGNOFF PASS**.
 folder (its own `--out`) gives SIGNOFF PASS as well, 29 checks passed, with
 the release bars and the recorded figures compared. The own check of the
 port registers' spread fails on it (67.6 ps at SS, 60.6 ps at FF, against
-30 ps), and stands in `signoff/pending`.
+30 ps), and stands in `signoff/pending`; `make signoff` therefore ends with
+an error after the views, which it builds and checks whatever the own
+checks give.
 Release 1.0 (`68830f5`, route trial 8) was not signed off: hold at FF missed
 by 7.80 ps. The commits after `0cd27fd` change documents, run records and
 the text of the pending row only.
