@@ -140,7 +140,7 @@ is the project's sign-off. The ASAP7 platform is read where it is installed
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants beside the flow through placement (without timing weights, timing repair or the congestion estimate), the bump map against the committed one, the early sign-off of constraints and taps, and the floorplan check with its self-test (on a clean clone with an empty HOME, four threads: 14.2 minutes for commit `84fb965` beside route trial 9's ECO hold round on 12 threads, and 17.9 minutes for `43c3dee` beside route trial 9's first stages on 12 threads and a detailed route on 8; 21.9 minutes for `04f096b`, before the congestion estimate left CI) |
+| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants beside the flow through placement (without timing weights, timing repair or the congestion estimate), the bump map against the committed one, the early sign-off of constraints and taps, and the floorplan check with its self-test (on a clean clone with an empty HOME, four threads: 12.2 minutes for commit `ccf88f9` with the machine otherwise idle, 14.2 minutes for `84fb965` beside route trial 9's ECO hold round on 12 threads, and 17.9 minutes for `43c3dee` beside route trial 9's first stages on 12 threads and a detailed route on 8; 21.9 minutes for `04f096b`, before the congestion estimate left CI) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement (with the scan chains stitched again from it), placement repair |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree, global route with repair, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session; the hold round routes the whole block once for both), the threshold-voltage stages for the last setup and slew misses (LVT to SLVT) and hold misses (LVT to RVT) without new wires, the hold patch (buffers ahead of the last hold endpoints under 3 ps at FF, with only their nets routed; its check fails on any hold, setup or electrical miss), fill and GDS |
 | `make signoff` | every stage to GDS, the whole sign-off run, the own checks and the hand-off views with their checks, which run whatever sign-off's verdict (`SIGNOFF_ARGS=--record` records the figures); route trial 9 took 3 h 39 min on 12 threads from an empty folder to GDS and 3 h 54 min to the sign-off verdict |
