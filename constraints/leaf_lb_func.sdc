@@ -12,6 +12,11 @@ create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
 set_clock_uncertainty -setup 27 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
+# clock-tree slew
+# the specification's 60 ps holds at every pin of the tree, gates and macro clock pins included,
+# and at every corner, so the tree is built to meet it at SS
+set_max_transition -clock_path 60 [get_clocks {core_clk axi_clk}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -30,6 +35,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # drive and load
+# the top drives clk like every other input, so its tree starts with a root buffer at the pin
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
