@@ -21,8 +21,6 @@ if {[llength $corners] != 1} {
 }
 load_design $input
 set ::clock_tree_built 1
-load_constraints constraints/leaf_lb_func.sdc
-release_scan_enable
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 set_routing_resources
@@ -43,6 +41,11 @@ foreach net [$block getNets] {
 }
 utl::report "$unrouted nets without wires"
 extracted
+
+# the wires come before the constraints, as in sign-off: the port budgets take their reference
+# register from the mean clock arrival when the SDC is read
+load_constraints constraints/leaf_lb_func.sdc
+release_scan_enable
 set group [expr {$kind eq "setup" ? "-max" : "-min"}]
 puts "before the $kind round:"
 report_worst_slack $group
@@ -207,6 +210,9 @@ if {$violations} {
 }
 write_db $output
 
+# the port budgets keep the reference registers chosen before the round. OpenSTA can't replace an
+# input delay that has a reference pin, so the constraints are not read again here, and the next
+# stage reads them afresh on the new wires.
 extracted
 puts "after the $kind round:"
 report_worst_slack $group

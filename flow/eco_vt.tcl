@@ -6,9 +6,12 @@
 source flow/setup.tcl
 load_design $::env(VT_IN)
 set ::clock_tree_built 1
+
+# wires before constraints, as in sign-off
+read_spef -corner [lindex $corners 0] $::env(VT_SPEF)
 load_constraints constraints/leaf_lb_func.sdc
 release_scan_enable
-read_spef -corner [lindex $corners 0] $::env(VT_SPEF)
+
 unset_dont_use *_ASAP7_75t_SL
 set block [ord::get_db_block]
 set reports $flow_dir/reports

@@ -9,9 +9,12 @@
 source flow/setup.tcl
 load_design $::env(VT_IN)
 set ::clock_tree_built 1
+
+# wires before constraints, as in sign-off
+read_spef -corner [lindex $corners 0] $::env(VT_SPEF)
 load_constraints constraints/leaf_lb_func.sdc
 release_scan_enable
-read_spef -corner [lindex $corners 0] $::env(VT_SPEF)
+
 set step $::env(HOLD_VT_STEP)
 set list $::env(HOLD_VT_LIST)
 set hold_margin 8.0

@@ -1,6 +1,13 @@
 source flow/setup.tcl
 load_design $flow_dir/cts.odb
 set ::clock_tree_built 1
+
+# wires before constraints, as in sign-off
+# the port budgets take their reference register from the mean clock arrival when the SDC is
+# read. The global router reads the clocks too (without them route trial 9's tree database
+# routed to 711,021 um against 709,233 um), so the constraints come before it, on placement
+# estimates.
+estimate_parasitics -placement
 load_constraints constraints/leaf_lb_func.sdc
 release_scan_enable
 set reports $flow_dir/reports

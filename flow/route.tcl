@@ -1,8 +1,6 @@
 source flow/setup.tcl
 load_design $flow_dir/grt.odb
 set ::clock_tree_built 1
-load_constraints constraints/leaf_lb_func.sdc
-release_scan_enable
 set reports $flow_dir/reports
 
 # detailed route
@@ -47,6 +45,10 @@ write_spef $flow_dir/route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/route.spef
 }
+
+# wires before constraints, as in sign-off
+load_constraints constraints/leaf_lb_func.sdc
+release_scan_enable
 utl::redirectFileBegin $reports/route_timing.txt
 report_worst_slack -max
 report_tns -max
