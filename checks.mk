@@ -166,7 +166,8 @@ check-clock-slew: $(SLEW_ODB)
 
 check-clock-slew-selftest: $(SLEW_ODB)
 	@mkdir -p $(CHECK_DIR)/clock_slew
-	@$(call expect_failure,clock_slew,$(call clock_slew,func,tests/cases/clock_slew_limit.sdc,SS,$<,$(SLEW_SPEF)),$(CHECK_DIR)/clock_slew/selftest.log,'^FAIL clock_slew func SS: [0-9]+ pins over the limit')
+	@$(call expect_failure,clock_slew,$(call clock_slew,func,tests/cases/clock_slew_limit.sdc,SS,$<,$(SLEW_SPEF)),$(CHECK_DIR)/clock_slew/selftest.log,'^FAIL clock_slew func SS: [0-9]+ of [0-9]+ clock-network pins over the limit.* against 5.0 ps')
+	@$(call expect_failure,clock_slew,$(call clock_slew,func,tests/cases/clock_slew_no_limit.sdc,TT,$<,$(SLEW_SPEF)),$(CHECK_DIR)/clock_slew/selftest_no_limit.log,'^FAIL clock_slew func TT: .* sets no set_max_transition -clock_path for core_clk')
 
 # IR drop at 1.25 times the workload's power
 check-ir:

@@ -1,36 +1,53 @@
 source scripts/checks/timing_setup.tcl
-set session "$::env(CHECK_MODE) $::env(CHECK_CORNER)"
+set corner $::env(CHECK_CORNER)
+set session "$::env(CHECK_MODE) $corner"
 
-# clock-path slew limits
-# The SDC's own set_max_transition -clock_path commands are recorded as it is read, so the limit
-# is whatever the constraints compute.
-set limits {}
+# the specification's clock slew
+set spec_limit 60.0
+set spec_corner TT
+
+# clock-path limits of the SDC
+# The SDC's set_max_transition -clock_path commands are recorded as it is read, so each limit is
+# the value that the constraints compute. They hold at every corner.
+set commands {}
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {
   if {"-clock_path" in $args} {
-    lappend ::limits $args
+    lappend ::commands $args
   }
   sdc_set_max_transition {*}$args
 }
 set parasitics [load_timing]
 
 set limit_of [dict create]
-foreach command $limits {
-  set edges {rise fall}
+foreach command $commands {
+  set edges {}
   set words {}
   foreach word $command {
     switch -- $word {
-      -rise {set edges rise}
-      -fall {set edges fall}
+      -rise {lappend edges rise}
+      -fall {lappend edges fall}
       -clock_path - -data_path {}
       default {lappend words $word}
     }
   }
-  set names {}
-  foreach object [concat {*}[lassign $words value]] {
-    lappend names [expr {[string match *_p_Clock $object] ? [get_full_name $object] : $object}]
+  if {![llength $edges]} {
+    set edges {rise fall}
   }
-  foreach clock [get_clocks $names] {
+  set clocks {}
+  foreach object [concat {*}[lassign $words value]] {
+    set name [expr {[string match *_p_Clock $object] ? [get_full_name $object] : $object}]
+    if {[catch {get_clocks $name} found] || ![llength $found]} {
+      set clocks {}
+      break
+    }
+    lappend clocks {*}$found
+  }
+  if {![string is double -strict $value] || ![llength $clocks]} {
+    puts "FAIL clock_slew $session: cannot read set_max_transition $command in $::env(CHECK_SDC)"
+    exit 1
+  }
+  foreach clock $clocks {
     foreach edge $edges {
       set key "[get_full_name $clock] $edge"
       if {![dict exists $limit_of $key] || $value < [dict get $limit_of $key]} {
@@ -40,9 +57,20 @@ foreach command $limits {
   }
 }
 
-# clock-tree pins
-# Every pin and port that carries a clock: buffer, gate and mux pins and the register and macro
-# clock pins at the leaves.
+set failed 0
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  foreach edge {rise fall} {
+    if {![dict exists $limit_of "$name $edge"]} {
+      puts "FAIL clock_slew $session: $::env(CHECK_SDC) sets no set_max_transition -clock_path for $name ($edge)"
+      set failed 1
+    }
+  }
+}
+
+# clock network
+# Every port and pin that carries a clock: the clock ports, buffer, gate and mux pins, and the
+# register and macro clock pins at the leaves.
 set tree [dict create]
 foreach pin [get_pins -hierarchical *] {
   set clocks [get_property $pin clocks]
@@ -58,16 +86,28 @@ foreach clock [all_clocks] {
   }
 }
 
-# worst slew at each level of the tree
-# a pin's level counts the tree cells between the clock port and it. Every level is reported,
-# whatever the limits.
-set levels [dict create]
+# cell clock pins without a clock
+# Such a pin has no slew limit to be held to, and it fails the check.
+set unclocked {}
+foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
+  if {![dict exists $tree $pin]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  puts "FAIL clock_slew $session: [llength $unclocked] cell clock pins carry no clock, first [lindex [lsort $unclocked] 0]"
+  set failed 1
+}
+
 proc is_port_object {object} {
   if {[catch {get_property $object is_port} is_port]} {
     return 1
   }
   return $is_port
 }
+
+# a pin's level counts the tree cells between the clock port and it
+set levels [dict create]
 proc pin_level {pin} {
   global levels
   set name [get_full_name $pin]
@@ -103,60 +143,87 @@ proc pin_level {pin} {
   dict set levels $name $level
   return $level
 }
-set by_level [dict create]
-dict for {pin clocks} $tree {
-  if {[is_port_object $pin] || [get_property $pin direction] ne "input"} continue
-  set level [pin_level $pin]
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {![dict exists $by_level $level]} {
-    dict set by_level $level [list 0 0.0 ""]
-  }
-  lassign [dict get $by_level $level] count worst worst_pin
-  incr count
-  if {$slew > $worst} {
-    set worst $slew
-    set worst_pin [get_full_name $pin]
-  }
-  dict set by_level $level [list $count $worst $worst_pin]
-}
-foreach level [lsort -integer [dict keys $by_level]] {
-  lassign [dict get $by_level $level] count worst worst_pin
-  puts [format "note: clock_slew %s level %d: %d pins, worst %.1f ps at %s" $session $level $count $worst $worst_pin]
-}
 
-if {![llength $limits]} {
-  puts "PASS clock_slew $session: not applicable, $::env(CHECK_SDC) sets no set_max_transition -clock_path"
-  exit 0
-}
-
-set pins [dict size $tree]
-set over {}
+# slew against the limit
+# At the specification's corner a pin takes the lower of its limit and the SDC's. Input pins are
+# reported by level, and the ports and cell outputs that drive the tree's nets as one group.
+set over 0
 set worst ""
+set groups [dict create]
 dict for {pin clocks} $tree {
+  set name [get_full_name $pin]
+  set pin_over 0
+  set pin_slew 0.0
   foreach edge {rise fall} {
     set slew [get_property $pin slew_max_$edge]
+    if {![string is double -strict $slew]} {
+      puts "FAIL clock_slew $session: no $edge slew at $name"
+      exit 1
+    }
+    set pin_slew [expr {max($pin_slew, $slew)}]
+    set limit ""
+    set source ""
     foreach clock $clocks {
       set key "[get_full_name $clock] $edge"
-      if {![dict exists $limit_of $key]} continue
-      set limit [dict get $limit_of $key]
-      if {$worst eq "" || $slew - $limit > [lindex $worst 0]} {
-        set worst [list [expr {$slew - $limit}] $slew $limit [get_full_name $pin] $key]
-      }
-      if {$slew > $limit} {
-        lappend over [get_full_name $pin]
+      if {[dict exists $limit_of $key] && ($limit eq "" || [dict get $limit_of $key] < $limit)} {
+        set limit [dict get $limit_of $key]
+        set source "SDC, $key"
       }
     }
+    if {$corner eq $spec_corner && ($limit eq "" || $spec_limit <= $limit)} {
+      set limit $spec_limit
+      set source "specification at $spec_corner"
+    }
+    if {$limit eq ""} continue
+    if {$worst eq "" || $slew - $limit > [lindex $worst 0]} {
+      set worst [list [expr {$slew - $limit}] $slew $limit $name $source]
+    }
+    if {$slew > $limit} {
+      set pin_over 1
+    }
   }
+  incr over $pin_over
+
+  if {[is_port_object $pin] || [get_property $pin direction] ne "input"} {
+    set group drivers
+  } else {
+    set group [pin_level $pin]
+  }
+  if {![dict exists $groups $group]} {
+    dict set groups $group [list 0 0 0.0 ""]
+  }
+  lassign [dict get $groups $group] count count_over group_worst group_pin
+  incr count
+  incr count_over $pin_over
+  if {$pin_slew > $group_worst} {
+    set group_worst $pin_slew
+    set group_pin $name
+  }
+  dict set groups $group [list $count $count_over $group_worst $group_pin]
 }
+
+foreach group [concat [lsort -integer [lsearch -all -inline -not [dict keys $groups] drivers]] drivers] {
+  if {![dict exists $groups $group]} continue
+  lassign [dict get $groups $group] count count_over group_worst group_pin
+  set label [expr {$group eq "drivers" ? "ports and cell outputs" : "level $group"}]
+  puts [format "note: clock_slew %s %s: %d pins, %d over the limit, worst %.1f ps at %s" \
+    $session $label $count $count_over $group_worst $group_pin]
+}
+
+# verdict
+set pins [dict size $tree]
 if {!$pins || $worst eq ""} {
-  puts "FAIL clock_slew $session: no clock-tree pin carries a limited clock"
+  puts "FAIL clock_slew $session: no clock-network pin has a slew limit ($pins pins carry a clock)"
   exit 1
 }
-lassign $worst margin slew limit name key
-set text [format "%d clock-tree pins, worst %.1f ps at %s against %.1f ps (%s), %s" $pins $slew $name $limit $key $parasitics]
-set over [lsort -unique $over]
-if {[llength $over]} {
-  puts "FAIL clock_slew $session: [llength $over] pins over the limit, $text"
+lassign $worst margin slew limit name source
+set text [format "worst %.1f ps at %s against %.1f ps (%s), %s" $slew $name $limit $source $parasitics]
+if {$over} {
+  puts "FAIL clock_slew $session: $over of $pins clock-network pins over the limit, $text"
   exit 1
 }
-puts "PASS clock_slew $session: $text"
+if {$failed} {
+  puts "FAIL clock_slew $session: $pins clock-network pins read, none over the limits that were found, $text"
+  exit 1
+}
+puts "PASS clock_slew $session: $pins clock-network pins read, none over the limit, $text"
