@@ -120,7 +120,8 @@ ir: $(FLOW_DIR)/place.odb
 # clock tree
 cts: $(FLOW_DIR)/cts.odb
 
-$(STAMP_DIR)/cts: flow/cts.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/place.odb FORCE
+$(STAMP_DIR)/cts: flow/cts.tcl flow/clock_repair.tcl flow/port_clocks.tcl flow/setup.tcl constraints/leaf_lb_func.sdc \
+  $(FLOW_DIR)/place.odb FORCE
 	+@$(call stamp,THREADS CORNERS)
 
 $(FLOW_DIR)/cts.odb: $(STAMP_DIR)/cts
@@ -129,7 +130,7 @@ $(FLOW_DIR)/cts.odb: $(STAMP_DIR)/cts
 # routing
 grt: $(FLOW_DIR)/grt.odb
 
-$(STAMP_DIR)/grt: flow/grt.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/cts.odb FORCE
+$(STAMP_DIR)/grt: flow/grt.tcl flow/port_clocks.tcl flow/clock_repair.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/cts.odb FORCE
 	+@$(call stamp,THREADS CORNERS ALLOW_CONGESTION CONGESTION_ITERATIONS GRT_REPAIR_TIMING)
 
 $(FLOW_DIR)/grt.odb: $(STAMP_DIR)/grt
@@ -146,7 +147,7 @@ $(FLOW_DIR)/route.odb: $(STAMP_DIR)/route
 # timing ECO on the routed database: setup at the slow corner alone, then hold at the fast one
 eco: $(FLOW_DIR)/hold_patch.odb
 
-ECO_FILES := flow/eco.tcl flow/port_clocks.tcl flow/slew_split.tcl flow/setup.tcl constraints/leaf_lb_func.sdc
+ECO_FILES := flow/eco.tcl flow/port_clocks.tcl flow/clock_repair.tcl flow/slew_split.tcl flow/setup.tcl constraints/leaf_lb_func.sdc
 # each round routes the whole block again (see flow/eco.tcl)
 ECO_REROUTE ?= 1
 export ECO_REROUTE

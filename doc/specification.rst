@@ -342,6 +342,39 @@ of a reset synchronizer. In ``shift`` every clock gate is open, so the AXI
 registers shift on ``scan_clk`` too. The macro clock pins join the register
 tree.
 
+Clock tree
+----------
+
+``clk`` drives one tree for every register, clock gate and macro. Its root
+buffer sits at the ``clk`` pin, so the top's driver sees one buffer input and
+a short wire. The top drives ``clk`` as it drives every other input, which the
+constraints state as a ``BUFx2`` driving cell.
+
+Clock slew is at most 60 ps at every pin of the tree: the ``clk`` port, tree
+buffers, clock gates, and register and macro clock pins. A slow clock edge
+adds to a flip-flop's clock-to-output delay and setup time and makes each
+sink's arrival depend on its own wire, so skew that the tree builder balanced
+on its estimates grows once the tree is routed. Both SDCs set the limit as a
+clock-path transition limit, which holds at every corner, so the tree meets
+60 ps at SS, where slews run about 10% above TT.
+
+The tree builder sizes its nets on its own wire estimate. The tree stage
+therefore routes the tree globally and mends every net whose slowest load
+reads more than 40 ps at SS on the global routes, which leaves a third of the
+limit for the detours of the detailed route. A buffer on a short net is
+sized up, and a buffer on a long net is cloned, its loads shared between the
+copies by place, so that no branch gets an extra level. A clock gate is sized
+up.
+
+The registers behind the input ports and ahead of the output ports
+(563 on ``core_clk``) are clocked within 30 ps of each other at SS and at FF,
+so that every port budget counts from nearly the same edge. Sign-off's own
+bar, 5% of the period from their mean, is looser. The tree stage balances
+them on the global routes: gated groups by a buffer after their gate, single
+registers by moving them to a nearer leaf, and each leaf of port registers by
+a buffer ahead of its driver (about 25 ps at SS) and the size of the driver
+(a few ps either way).
+
 Timing budgets
 --------------
 

@@ -168,27 +168,65 @@ foreach entry $macro_clocks {
   incr index
 }
 
-# timing repair
-# port budgets are taken again from the built tree. Setup is repaired at the slow corner and hold
-# at the fast one, SLVT only where setup needs it.
+# global route of the tree
+# the tree's slews and the port registers' arrivals are judged on global-route wires. The wires are
+# loaded before the constraints, so that the port budgets take the reference register that
+# sign-off takes.
+source flow/clock_repair.tcl
+set_routing_resources
+global_route -congestion_iterations 30 -allow_congestion
+set ::clock_repair_route -allow_congestion
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 load_constraints constraints/leaf_lb_func.sdc
 release_scan_enable
-estimate_parasitics -placement
+
+# clock slew (flow/clock_repair.tcl)
+# nets are mended down to 40 ps at SS on global-route wires, which leaves a third of the 60 ps
+# limit for the detours of the detailed route and for the extracted coupling.
+utl::report "clock nets before the slew repair"
+report_clock_levels
+repair_clock_slew 40.0 6
+utl::report "clock nets after the slew repair"
+report_clock_levels
 
 # port-register clocks (flow/port_clocks.tcl)
 # gated groups are brought within 12 ps of the ungated one by buffers after their gates, about
 # half a buffer's delay, and registers more than 12 ps from the mean move to a leaf of the same
-# gate within 25 um. The ECO does the same again on the extracted tree.
+# gate within 25 um. Each leaf of port registers then comes within half a buffer's delay of the
+# latest leaf by small buffers ahead of it. The ECO does the same again on the extracted tree.
 source flow/port_clocks.tcl
-delay_port_gates core_clk 12.0 BUFx8_ASAP7_75t_L 3 {estimate_parasitics -placement}
+set ::clock_repair_route -allow_congestion
+set reroute {
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+delay_port_gates core_clk 12.0 BUFx8_ASAP7_75t_L 3 $reroute
 balance_port_registers core_clk 12.0 25.0
-estimate_parasitics -placement
+uplevel #0 $reroute
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L}
+set estimate {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+balance_port_leaves core_clk BUFx4_ASAP7_75t_L $leaf_sizes 40.0 4 $reroute $estimate
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 dict for {root times} [port_register_groups core_clk] {
   utl::report [format "port registers behind %s: %d, %.1f to %.1f ps" $root [llength $times] \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
+# timing repair
+# setup is repaired at the slow corner and hold at the fast one, on placement wires as before the
+# tree, SLVT only where setup needs it.
+estimate_parasitics -placement
 unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -max_passes 100
 repair_timing -hold -hold_margin 6 -max_buffer_percent 20

@@ -92,6 +92,40 @@ if {![info exists ::env(GRT_REPAIR_TIMING)] || $::env(GRT_REPAIR_TIMING)} {
   detailed_placement
   global_route -end_incremental {*}$congestion -congestion_report_file $reports/grt_congestion_repair.rpt
 }
+
+# clock slew and port-register leaves on the last global route (flow/clock_repair.tcl,
+# flow/port_clocks.tcl)
+# the tree stage mended and balanced the tree on its own global route, before its timing repair
+# moved cells and this stage routed the block afresh. On the tree stage's trial database a fresh
+# global route read 72.2 ps on a net that the tree stage had left at 57.5 ps, and spread the
+# port-register leaves over 31.6 ps at SS, where the tree stage had left 18.9 ps. The detailed
+# route follows these routes, so the tree is mended and balanced again on them.
+source flow/port_clocks.tcl
+set ::clock_repair_route $congestion
+utl::report "clock nets on the last global route"
+report_clock_levels
+repair_clock_slew 40.0 4
+set reroute {
+  detailed_placement
+  global_route -end_incremental {*}$congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+set estimate {
+  global_route -end_incremental {*}$congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L}
+estimate_parasitics -global_routing
+global_route -start_incremental
+balance_port_leaves core_clk BUFx4_ASAP7_75t_L $leaf_sizes 40.0 4 $reroute $estimate
+detailed_placement
+global_route -end_incremental {*}$congestion -congestion_report_file $reports/grt_congestion_clock.rpt
+estimate_parasitics -global_routing
+utl::report "clock nets after the slew repair and the port-register balance"
+report_clock_levels
 check_placement -verbose
 write_db $flow_dir/grt.odb
 
@@ -136,6 +170,14 @@ report_clock_skew
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew}
+utl::redirectFileEnd
+utl::redirectFileBegin $reports/grt_clock.txt
+source flow/port_clocks.tcl
+report_clock_levels
+dict for {root times} [port_register_groups core_clk] {
+  utl::report [format "port registers behind %s: %d, %.1f to %.1f ps" $root [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
 utl::redirectFileEnd
 utl::redirectFileBegin $reports/grt_area.txt
 report_design_area
