@@ -22,11 +22,16 @@ proc load_timing {} {
   read_db $::env(CHECK_ODB)
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set ::clock_tree_built 1
-  read_sdc $::env(CHECK_SDC)
+
+  # the wires come before the constraints, as in sign-off, so that the port budgets take the
+  # same reference register
   if {$::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
-    return "parasitics from $::env(CHECK_SPEF)"
+    set source "parasitics from $::env(CHECK_SPEF)"
+  } else {
+    estimate_parasitics -placement
+    set source "parasitics estimated from placement"
   }
-  estimate_parasitics -placement
-  return "parasitics estimated from placement"
+  read_sdc $::env(CHECK_SDC)
+  return $source
 }
