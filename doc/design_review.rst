@@ -535,10 +535,11 @@ shows it before the next full run.
        trial 7). Sign-off's clock check reads register and macro clock pins
        only, where the worst is 54 ps at SS.
      - low
-     - Not made. Splitting those nets after the tree was built gave their
-       leaves one more level than the quadrant that was not split, and the
-       ungated port registers then spread over 51 ps.
-     - own clock-slew report by level
+     - Splitting those nets by a new level gave their leaves one more level
+       than the quadrant that was not split (51 ps of port-register spread).
+       From release 1.2 a slow net's buffer is cloned instead, so the branch
+       keeps its depth, and the leaves are balanced after it (rows C1, C4).
+     - own clock-slew check on the closing run
    * - K6
      - The flow's stages read the constraints before the extracted wires.
        The port budgets take their reference register from the mean clock
@@ -547,11 +548,14 @@ shows it before the next full run.
        first patched database the hold patch saw the path from
        ``scan_in[9]`` at +3 ps or more where sign-off read -7.03 ps.
      - high
-     - The hold patch reads the SPEF first, as sign-off does, and then
-       lists the same endpoints and slack as sign-off. The ECO rounds and
-       the threshold-voltage stages still read the constraints first; the
-       hold patch after them is timed as sign-off is.
-     - route trial 9 record
+     - Every stage that times after the tree, and the project's own timing
+       checks, load the wires first: the ECO rounds and the
+       threshold-voltage stages their SPEF, the tree and global-route
+       stages their wire estimates. On route trial 9's final database each
+       stage's set-up then gives sign-off's reference registers and every
+       endpoint's slack at SS and FF within 0.001 ps, where the old order
+       was off by up to 19 ps on about 690 endpoints.
+     - stage timing record (``runs/stage_timing.rst``)
    * - K7
      - A hold buffer ahead of one load of a multi-load net takes that
        load's wire off the net, so the other loads get faster. On route
@@ -646,3 +650,90 @@ was run for the review.
        through the threshold-voltage stages. Annotation is left to
        sign-off's parasitics check.
      - sign-off's parasitics check
+
+Review of the clock-tree stage
+------------------------------
+
+The tree stage of release 1.2 (``flow/cts.tcl`` with ``flow/clock_repair.tcl``
+and ``flow/port_clocks.tcl``) was reviewed from its scripts and from the logs
+and databases of its trial on route trial 9's placement, by a review with no
+part in writing it. The review ran its own global routes of the trial's
+database at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The stage judged slew and port-register arrivals on a global route
+       made with the tree builder's double-spacing rules still on the clock
+       nets, and before its own timing repair (4,002 hold buffers) and
+       detailed placement moved cells. A fresh global route of its database
+       without the rules read 106.7 ps of clock slew at SS and spread the
+       port registers over 52.9 ps, where the stage had reported 57.5 ps
+       and 26.1 ps.
+     - high
+     - The rules come off before the stage's own global route. The
+       global-route stage mends the slew and balances the leaves again on
+       its last route, after its timing repair, and the detailed route
+       follows that route.
+     - global-route stage report (``grt_clock.txt``) and own checks of the
+       closing run
+   * - T2
+     - A cloned driver's copies load the net above it, so a parent that
+       met the target went over it once its children were cloned
+       (``clknet_1_0_0_clk_regs``: within 40 ps, then 69.1 and 77.5 ps),
+       and a net could be left over the target without an error.
+     - high
+     - The slow nets of a pass are mended deepest first, and the passes
+       go on until none is left (six in each stage). A net still over is
+       reported, not stopped on, because the global-route estimate reads
+       above the extracted wires (route trial 9: 135.0 against 112.9 ps),
+       and the own clock-slew check on the final database is the judge.
+     - own clock-slew check of the closing run
+   * - T3
+     - The leaves are balanced at SS alone, and the own check holds SS and
+       FF. On a fresh global route of the trial database FF spread over
+       30.7 ps where SS spread over 37.0 ps.
+     - medium
+     - Not made. FF followed SS within the SS figure in every trial seen
+       (route trial 9: 60.6 ps at FF against 67.6 ps at SS).
+     - own port-skew check at FF on the closing run
+   * - T4
+     - The figures the review was given came from a run of earlier files
+       (four passes where the script asked for six).
+     - medium
+     - The closing run rebuilds every stage from one commit, and its
+       records give the figures.
+     - closing run record
+   * - T5
+     - A port-register leaf driven by a clock gate itself gets its delay
+       buffer after the gate, and its net then drops out of the leaf list,
+       which stopped the step measure with an unknown key.
+     - low
+     - The step is measured only on leaves that are still listed. No
+       port register sits directly on a gate today.
+     - none; found by reading
+   * - T6
+     - A macro's clock buffer was cloned, which put its read and write
+       clock pins on two buffers, against the rule that each macro has one
+       clock buffer of its own.
+     - low
+     - A net that clocks a macro is sized up and never cloned.
+     - closing run: each macro's ``rclk`` and ``wclk`` on one net
+   * - T7
+     - Comments and the specification claimed more than the code does: that
+       the ECO repeats the whole balance (it delays gated groups and moves
+       single registers only), that no branch gets a new level (the root
+       buffer at the pin and a repeater do), and that leaves end within
+       half a buffer of the latest leaf.
+     - low
+     - The comments and the specification's clock-tree section say what
+       the code does.
+     - reading
+

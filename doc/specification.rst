@@ -363,17 +363,20 @@ therefore routes the tree globally and mends every net whose slowest load
 reads more than 40 ps at SS on the global routes, which leaves a third of the
 limit for the detours of the detailed route. A buffer on a short net is
 sized up, and a buffer on a long net is cloned, its loads shared between the
-copies by place, so that no branch gets an extra level. A clock gate is sized
-up.
+copies by place, so that the branch keeps its depth. A clock gate is sized
+up. Only the root buffer at the pin, and a repeater on a net whose loads lie
+far from their driver, add a level. The global-route stage mends the tree
+again on its last route, which the detailed route follows.
 
 The registers behind the input ports and ahead of the output ports
 (563 on ``core_clk``) are clocked within 30 ps of each other at SS and at FF,
 so that every port budget counts from nearly the same edge. Sign-off's own
-bar, 5% of the period from their mean, is looser. The tree stage balances
-them on the global routes: gated groups by a buffer after their gate, single
-registers by moving them to a nearer leaf, and each leaf of port registers by
-a buffer ahead of its driver (about 25 ps at SS) and the size of the driver
-(a few ps either way).
+bar, 5% of the period from their mean, is looser. The tree stage and the
+global-route stage balance them on the global routes at SS: gated groups by a
+buffer after their gate, single registers by moving them to a nearer leaf,
+and each leaf of port registers by a buffer ahead of its driver (about 25 ps
+at SS) and the size of the driver (a few ps either way). FF is not balanced
+on its own, and the project's own check holds both corners.
 
 Timing budgets
 --------------

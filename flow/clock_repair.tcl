@@ -198,6 +198,17 @@ proc repair_clock_net {net slew target} {
     return "[$inst getName] $master -> $bigger"
   }
 
+  # a macro's read and write clocks stay on one buffer, which is only sized up
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      if {$bigger ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        return "[$inst getName] $master -> $bigger"
+      }
+      return "left alone: [$inst getName] ($master) drives a macro at full size"
+    }
+  }
+
   # clone: the group nearest the driver stays on it
   set groups [split_loads $loads $count]
   set nearest 0
@@ -216,24 +227,40 @@ proc repair_clock_net {net slew target} {
   return "[$inst getName] ($master) cloned: $made"
 }
 
+# a net's depth below the clock port, counted in tree cells
+proc clock_net_level {net} {
+  set level 0
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+    incr level
+  }
+  return $level
+}
+
 # slow nets mended until none is left or the passes run out; the global route is kept up to date
 proc repair_clock_slew {target passes} {
   for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -global_routing
+    # deepest nets first, so that a parent is judged with its children's new loads in the next pass
     set slow {}
     foreach net [clock_tree_nets] {
       set slew [load_slew $net]
       if {$slew > $target} {
-        lappend slow [list $net $slew]
+        lappend slow [list $net $slew [clock_net_level $net]]
       }
     }
+    set slow [lsort -integer -decreasing -index 2 $slow]
     utl::report [format "clock slew pass %d: %d nets over %.0f ps" $pass [llength $slow] $target]
     if {![llength $slow]} {
       return 0
     }
     global_route -start_incremental
     foreach entry $slow {
-      lassign $entry net slew
+      lassign $entry net slew level
       set name [$net getName]
       set line [repair_clock_net $net $slew $target]
       utl::report [format "  %s %.1f ps: %s" $name $slew $line]
@@ -256,16 +283,7 @@ proc repair_clock_slew {target passes} {
 proc report_clock_levels {} {
   set levels [dict create]
   foreach net [clock_tree_nets] {
-    set level 0
-    set walk $net
-    while {[set walk_driver [$walk getFirstOutput]] ne "NULL"} {
-      set inst [$walk_driver getInst]
-      set master [[$inst getMaster] getName]
-      set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-      set walk [$input getNet]
-      incr level
-    }
+    set level [clock_net_level $net]
     set slew [load_slew $net]
     if {![dict exists $levels $level] || $slew > [lindex [dict get $levels $level] 0]} {
       dict set levels $level [list $slew [$net getName]]

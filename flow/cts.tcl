@@ -174,6 +174,14 @@ foreach entry $macro_clocks {
 # sign-off takes.
 source flow/clock_repair.tcl
 set_routing_resources
+
+# the tree builder's double-spacing rules come off here, as they do before the global-route stage
+# (flow/grt.tcl), so that the tree is judged on the routes that the block will have
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 global_route -congestion_iterations 30 -allow_congestion
 set ::clock_repair_route -allow_congestion
 estimate_parasitics -global_routing
@@ -193,8 +201,10 @@ report_clock_levels
 # port-register clocks (flow/port_clocks.tcl)
 # gated groups are brought within 12 ps of the ungated one by buffers after their gates, about
 # half a buffer's delay, and registers more than 12 ps from the mean move to a leaf of the same
-# gate within 25 um. Each leaf of port registers then comes within half a buffer's delay of the
-# latest leaf by small buffers ahead of it. The ECO does the same again on the extracted tree.
+# gate within 25 um. Each leaf of port registers is then delayed by small buffers ahead of it and
+# tuned by the size of its driver, towards the latest leaf. The global-route stage mends and
+# balances the tree again on its last route, and the ECO's setup round delays gated groups and
+# moves single registers again on the extracted tree.
 source flow/port_clocks.tcl
 set ::clock_repair_route -allow_congestion
 set reroute {

@@ -104,7 +104,7 @@ source flow/port_clocks.tcl
 set ::clock_repair_route $congestion
 utl::report "clock nets on the last global route"
 report_clock_levels
-repair_clock_slew 40.0 4
+repair_clock_slew 40.0 6
 set reroute {
   detailed_placement
   global_route -end_incremental {*}$congestion

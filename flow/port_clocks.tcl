@@ -415,7 +415,9 @@ proc balance_port_leaves {clock buffer sizes slew_target passes reroute estimate
     set means [port_leaf_means $clock]
     set shifts {}
     foreach {name before} $early {
-      lappend shifts [expr {[dict get $means $name] - $before}]
+      if {[dict exists $means $name]} {
+        lappend shifts [expr {[dict get $means $name] - $before}]
+      }
     }
     if {[llength $shifts]} {
       set step [expr {max(8.0, [tcl::mathop::+ {*}$shifts] / [llength $shifts])}]
