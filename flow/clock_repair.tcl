@@ -156,7 +156,8 @@ proc repair_clock_net {net slew target} {
   }
   set input_net [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
 
-  # loads far from their driver: a repeater halfway, which drives them all
+  # loads far from their driver: a repeater halfway, which drives them all. It adds a level to the
+  # branch, so a net just over the target is sized up instead.
   lassign [iterm_point $driver] dx dy
   lassign [group_centre $loads] cx cy
   set reach 0
@@ -165,7 +166,7 @@ proc repair_clock_net {net slew target} {
     set reach [expr {max($reach, abs($lx - $cx) + abs($ly - $cy))}]
   }
   set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
-  if {$distance > 2 * $reach && $distance > 30 * $dbu} {
+  if {$distance > 2 * $reach && $distance > 30 * $dbu && $ratio > 1.3} {
     set name [unique_name clkbuf_repeat]
     insert_clock_buffer BUFx12_ASAP7_75t_L $name $net $loads [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
     return [format "%s halfway along %s, %.1f um from %s (%s)" $name [$net getName] \
@@ -182,7 +183,8 @@ proc repair_clock_net {net slew target} {
     return "[$inst getName] ($master) drives [llength $made] buffers: $made"
   }
 
-  # a short net is slow for its load, and a long one for its wire
+  # a short net is slow for its load, and a long one for its wire. A net just over the target is
+  # sized up either way.
   set xs {}
   set ys {}
   foreach iterm [concat $driver $loads] {
@@ -193,7 +195,7 @@ proc repair_clock_net {net slew target} {
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set bigger [larger_size $master $::clock_buffer_sizes $ratio]
-  if {$bigger ne "" && $span <= 30 * $dbu} {
+  if {$bigger ne "" && ($span <= 30 * $dbu || $ratio <= 1.3)} {
     $inst swapMaster [[ord::get_db] findMaster $bigger]
     return "[$inst getName] $master -> $bigger"
   }
