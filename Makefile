@@ -196,23 +196,32 @@ $(FLOW_DIR)/eco_vt_hold.odb: $(STAMP_DIR)/eco_vt_hold
 	  HOLD_VT_LIST=$(FLOW_DIR)/eco_vt_hold_left.txt $(call openroad,flow/eco_vt_hold.tcl,eco_vt_hold_check)
 
 # the hold misses that no flavour change mends get delay buffers ahead of their endpoints, and
-# only the new nets are routed: the fast corner lists the endpoints under 3 ps, the slow corner
-# buffers those whose setup allows it, and each corner then reports the patched database
-$(STAMP_DIR)/hold_patch: flow/eco_hold_patch.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/eco_vt_hold.odb FORCE
-	+@$(call stamp,THREADS)
+# only the new nets are routed: the fast corner lists the endpoints under 3 ps in each mode, the
+# slow corner buffers those whose setup allows it, and each mode is then checked at every corner
+# against the clock wires recorded before the route
+$(STAMP_DIR)/hold_patch: flow/eco_hold_patch.tcl flow/setup.tcl constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc \
+  $(FLOW_DIR)/eco_vt_hold.odb FORCE
+	+@$(call stamp,THREADS HOLD_PATCH_CHECKS)
 
-HOLD_PATCH_LIST := $(FLOW_DIR)/hold_patch_endpoints.txt
+HOLD_PATCH_MODES  := func shift
+HOLD_PATCH_CHECKS := func:fast func:typical func:slow shift:fast shift:typical shift:slow
+HOLD_PATCH_CLOCKS := $(FLOW_DIR)/hold_patch_clocks.txt
 
 $(FLOW_DIR)/hold_patch.odb: $(STAMP_DIR)/hold_patch
-	HOLD_PATCH_STEP=find CORNERS=fast PATCH_IN=$(FLOW_DIR)/eco_vt_hold.odb PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef \
-	  HOLD_PATCH_LIST=$(HOLD_PATCH_LIST) $(call openroad,flow/eco_hold_patch.tcl,hold_patch_find)
-	HOLD_PATCH_STEP=insert CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco_vt_hold.odb PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef \
-	  HOLD_PATCH_LIST=$(HOLD_PATCH_LIST) PATCH_OUT=$@ PATCH_SPEF_OUT=$(FLOW_DIR)/hold_patch.spef \
-	  $(call openroad,flow/eco_hold_patch.tcl,hold_patch_insert)
-	for corner in fast slow; do \
-	  HOLD_PATCH_STEP=check CORNERS=$$corner PATCH_IN=$@ PATCH_SPEF=$(FLOW_DIR)/hold_patch.spef \
-	    HOLD_PATCH_LIST=$(HOLD_PATCH_LIST) $(call openroad,flow/eco_hold_patch.tcl,hold_patch_check_$$corner) || exit 1; \
+	for mode in $(HOLD_PATCH_MODES); do \
+	  HOLD_PATCH_STEP=find HOLD_PATCH_MODE=$$mode CORNERS=fast PATCH_IN=$(FLOW_DIR)/eco_vt_hold.odb \
+	    PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef HOLD_PATCH_LIST=$(FLOW_DIR)/hold_patch_endpoints_$$mode.txt \
+	    $(call openroad,flow/eco_hold_patch.tcl,hold_patch_find_$$mode) || exit 1; \
 	done
+	HOLD_PATCH_STEP=insert HOLD_PATCH_MODE=func CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco_vt_hold.odb \
+	  PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef HOLD_PATCH_CLOCKS=$(HOLD_PATCH_CLOCKS) \
+	  HOLD_PATCH_LIST="$(foreach mode,$(HOLD_PATCH_MODES),$(FLOW_DIR)/hold_patch_endpoints_$(mode).txt)" \
+	  PATCH_OUT=$@ PATCH_SPEF_OUT=$(FLOW_DIR)/hold_patch.spef $(call openroad,flow/eco_hold_patch.tcl,hold_patch_insert)
+	failed=0; for check in $(HOLD_PATCH_CHECKS); do \
+	  mode=$${check%%:*}; corner=$${check#*:}; \
+	  ( HOLD_PATCH_STEP=check HOLD_PATCH_MODE=$$mode CORNERS=$$corner PATCH_IN=$@ PATCH_SPEF=$(FLOW_DIR)/hold_patch.spef \
+	    HOLD_PATCH_CLOCKS=$(HOLD_PATCH_CLOCKS) $(call openroad,flow/eco_hold_patch.tcl,hold_patch_check_$${mode}_$$corner) ) || failed=1; \
+	done; exit $$failed
 
 # fill, views and GDS
 # the fakeregfile macros have no layout, so their cells stay empty in the GDS.

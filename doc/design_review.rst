@@ -604,9 +604,15 @@ was run for the review.
      - The stage times func alone, where shift has its own port budgets
        from the scan clock's mean arrival.
      - medium
-     - Not made. On route trial 8's first patched database sign-off read
-       -7.12 ps in shift against -7.03 ps in func, on the same endpoints.
-     - sign-off's slack check in both modes
+     - The stage lists the endpoints under 3 ps at FF in func and in shift
+       and buffers every net of either list once, with the larger buffer
+       count. Its check times both modes at SS, TT and FF and fails on a
+       hold miss in either. On route trial 9's hold threshold-voltage
+       database shift read -8.11 ps against -6.95 ps in func, and seven
+       uplink estimator inputs were under 3 ps in shift alone.
+     - the check in shift at FF fails on that database (-8.11 ps); on the
+       database that the stage routed from it (109 nets, 102 in func and
+       72 in shift) hold reads +3.04 ps at FF in shift and +2.85 ps in func
    * - H5
      - Loads 13 ps or more above the margin stay on the driving net, whose
        wire is routed again, so they get faster.
@@ -623,18 +629,29 @@ was run for the review.
    * - H7
      - A group has no limit on its loads, and one BUFx4f drives them all.
      - medium
-     - Not made. The largest group on route trial 8 had 9 loads (macro
-       inputs that a BUFx8 drove before), and the check fails on any
-       electrical violator.
-     - the stage's check (H1)
+     - A group of more than eight loads is split along its longer side
+       into equal parts of at most eight, each behind its own buffers at
+       its own centre. Every part leaves the net, as H2 requires.
+     - the stage on route trial 9's database: the 9 macro inputs on
+       ``net10961`` went behind two BUFx4f (5 and 4 loads)
    * - H8
      - The retry on DRT-1231 takes the wires off every net of the cell,
        clock nets included, and nothing checks that clock arrivals stay
        where they were.
      - medium
-     - A cell missing from the block now stops the retry. Clock nets are
-       still routed again if the router stops on one of their pins. Open.
-     - the stage's check (H1); route trial 8's patch needed no retry
+     - Before it changes anything the stage records a SHA-256 digest of
+       the wire encoding of every clock net (those marked as clock nets
+       and those that the timer traces, 2,240 on route trial 9), and it
+       fails if one differs after the detailed route. Each check session
+       compares its database with the record. The retry takes the wires
+       off the cell's signal nets only and stops on a clock pin. On route
+       trial 9's database the route rewired pin access of
+       ``clknet_leaf_1_clk_regs`` and ``clknet_leaf_27_clk_regs`` next to
+       new buffers (their 45 clock pins moved by at most 0.27 ps at FF), so
+       the stage stops there. Open: the route must keep the clock wires.
+     - the stage on route trial 9's database; the check fails on the
+       database that ``tests/cases/clock_wire_stub.tcl`` makes (a 1 um
+       stub on ``clknet_leaf_0_clk``)
    * - H9
      - The stage did not insist on one corner, kept an old router report
        and did not check parasitic annotation. Its stamp does not name the

@@ -2,14 +2,27 @@
 # The threshold-voltage stages leave hold misses where no cell on the path can change flavour
 # (route trial 8: scan inputs and macro inputs, -6.91 ps at FF). Each such endpoint gets buffers
 # in front of it, and only the nets of the new buffers are routed. The detailed route still
-# passes over the whole block twice (about 20 minutes), but on route trial 8's database it moved
-# no clock pin's arrival at FF by more than 0.26 ps (10,394 pins compared).
-# HOLD_PATCH_STEP=find lists the endpoints with the fast corner alone; HOLD_PATCH_STEP=insert,
-# with the slow corner alone, buffers those whose setup allows it, routes and extracts;
-# HOLD_PATCH_STEP=check reports the result at the corner that it loads.
+# passes over the whole block twice, so the clock nets' wires are recorded before it and must
+# come out of it unchanged.
+# HOLD_PATCH_STEP=find lists the endpoints of one mode at the fast corner; HOLD_PATCH_STEP=insert,
+# at the slow corner in func, buffers those of every list whose setup allows it, routes and
+# extracts; HOLD_PATCH_STEP=check times one mode at the corner that it loads.
 source flow/setup.tcl
+package require sha256
 if {[llength $corners] != 1} {
   error "the hold patch loads one corner, not: $corners"
+}
+set corner [lindex $corners 0]
+set step $::env(HOLD_PATCH_STEP)
+set mode func
+if {[info exists ::env(HOLD_PATCH_MODE)] && $::env(HOLD_PATCH_MODE) ne ""} {
+  set mode $::env(HOLD_PATCH_MODE)
+}
+if {$mode ni {func shift}} {
+  error "HOLD_PATCH_MODE must be func or shift, not $mode"
+}
+if {$step eq "insert" && ($mode ne "func" || $corner ne "slow")} {
+  error "the hold patch buffers at the slow corner in func, not $corner in $mode"
 }
 load_design $::env(PATCH_IN)
 set ::clock_tree_built 1
@@ -18,13 +31,87 @@ set ::clock_tree_built 1
 # register from the mean clock arrival when the SDC is read, and without wires they took one
 # that left scan_in[9] to u_flowlet.way[2].half[1].u_sram.write_enable/SI 10 ps short of
 # sign-off's hold (route trial 8)
-read_spef -corner [lindex $corners 0] $::env(PATCH_SPEF)
-load_constraints constraints/leaf_lb_func.sdc
-release_scan_enable
-set step $::env(HOLD_PATCH_STEP)
-set list $::env(HOLD_PATCH_LIST)
+read_spef -corner $corner $::env(PATCH_SPEF)
+load_constraints constraints/leaf_lb_$mode.sdc
+if {$mode eq "func"} {
+  release_scan_enable
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# clock wires
+# every net of the clock network, as the database marks it and as the timer traces it, with a
+# digest of its wire encoding
+proc clock_nets {} {
+  set names [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set names [$net getName] 1
+    }
+  }
+  foreach net [get_nets -of_objects [get_pins -hierarchical * -filter "is_clock == 1"]] {
+    dict set names [[sta::sta_to_db_net $net] getName] 1
+  }
+  return [lsort [dict keys $names]]
+}
+
+proc wire_digest {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    return missing
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return unrouted
+  }
+  set codes {}
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend codes [$wire getOpcode $index] [$wire getData $index]
+  }
+  return [sha2::sha256 -hex $codes]
+}
+
+proc clock_digests {names} {
+  set digests [dict create]
+  foreach name $names {
+    dict set digests $name [wire_digest $name]
+  }
+  return $digests
+}
+
+# the recorded nets, and any clock net of this database, must match the record
+proc compare_clock_wires {record} {
+  if {![file exists $record]} {
+    error "no record of the clock wires: $record"
+  }
+  set file [open $record]
+  set recorded [dict create]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {[llength $line] != 2} {
+      close $file
+      error "clock wire record line not understood: $line"
+    }
+    dict set recorded {*}$line
+  }
+  close $file
+  if {![dict size $recorded]} {
+    error "the clock wire record $record lists no net"
+  }
+  set names [lsort -unique [concat [dict keys $recorded] [clock_nets]]]
+  set changed {}
+  dict for {name digest} [clock_digests $names] {
+    if {![dict exists $recorded $name]} {
+      lappend changed "$name (not recorded)"
+    } elseif {[dict get $recorded $name] ne $digest} {
+      lappend changed "$name ([expr {$digest in {missing unrouted} ? $digest : {wire changed}}])"
+    }
+  }
+  if {[llength $changed]} {
+    error "[llength $changed] clock nets differ from the record: [join [lrange $changed 0 19] {, }]"
+  }
+  utl::report "clock wires: [llength $names] nets as recorded"
+}
 
 # margins
 # a BUFx2 or BUFx4f in RVT adds at least 12.8 ps at FF and 30 to 45 ps at SS in the kit's
@@ -37,17 +124,18 @@ set buffer_delay_slow 45.0
 set setup_margin 30.0
 set buffer_cell BUFx2_ASAP7_75t_R
 set group_buffer_cell BUFx4f_ASAP7_75t_R
+# loads behind one buffer at most
+set group_loads 8
 
-# the check fails on a hold miss at either corner, a setup miss at SS, or a slew, capacitance
-# or fanout limit broken
+# the check fails on a hold miss at any corner, a setup miss at SS, a broken slew, capacitance
+# or fanout limit, or a clock wire that differs from the record
 if {$step eq "check"} {
-  set corner [lindex $corners 0]
-  puts "after the hold patch at $corner:"
+  puts "after the hold patch, $mode at $corner:"
   report_worst_slack -max
   report_tns -max
   report_worst_slack -min
   report_tns -min
-  report_checks -path_delay [expr {$corner eq "fast" ? "min" : "max"}] -group_path_count 10 -format end
+  report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -group_path_count 10 -format end
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set limits [utl::teeStringEnd]
@@ -63,15 +151,19 @@ if {$step eq "check"} {
   if {[regexp {VIOLATED} $limits]} {
     lappend misses "electrical limits"
   }
-  if {[llength $misses]} {
-    error "the hold patch misses at $corner: [join $misses {, }]"
+  if {[catch {compare_clock_wires $::env(HOLD_PATCH_CLOCKS)} message]} {
+    lappend misses $message
   }
-  utl::report "hold patch at $corner: hold and setup met, no electrical limit broken"
+  if {[llength $misses]} {
+    error "the hold patch misses in $mode at $corner: [join $misses {, }]"
+  }
+  utl::report [format "hold patch, %s at %s: hold %.2f ps, setup %.2f ps, no electrical limit broken" \
+    $mode $corner [expr {$hold * 1e12}] [expr {$setup * 1e12}]]
   exit
 }
 
 if {$step eq "find"} {
-  puts "hold at [lindex $corners 0]:"
+  puts "hold in $mode at $corner:"
   report_worst_slack -min
   report_tns -min
 
@@ -88,7 +180,7 @@ if {$step eq "find"} {
   set groups [dict create]
   foreach pin $endpoints {
     if {[get_property $pin is_port]} {
-      utl::warn FLW 1 "output [get_full_name $pin] misses hold and gets no buffer here"
+      utl::warn FLW 1 "output [get_full_name $pin] misses hold in $mode and gets no buffer here"
       continue
     }
     set net [get_nets -of_objects $pin]
@@ -104,22 +196,55 @@ if {$step eq "find"} {
     set buffers [expr {int(ceil(($hold_margin - $worst) / $buffer_delay_fast))}]
     dict set groups [get_full_name $net] [list $pins [format %.2f $worst] $buffers]
   }
-  set file [open $list w]
+  set file [open $::env(HOLD_PATCH_LIST) w]
   dict for {net group} $groups {
-    puts $file $group
+    puts $file [list $net {*}$group]
   }
   close $file
-  utl::report "[dict size $groups] nets drive hold endpoints under $hold_margin ps"
+  utl::report "[dict size $groups] nets drive hold endpoints under $hold_margin ps in $mode"
   exit
 }
 
 if {$step ne "insert"} {
   error "HOLD_PATCH_STEP must be find, insert or check, not $step"
 }
-set file [open $list]
-set lines [split [string trim [read $file]] "\n"]
+
+# state before the patch
+set clock_names [clock_nets]
+set clock_before [clock_digests $clock_names]
+set file [open $::env(HOLD_PATCH_CLOCKS) w]
+dict for {name digest} $clock_before {
+  puts $file [list $name $digest]
+}
 close $file
-if {![llength $lines]} {
+utl::report "clock wires: [llength $clock_names] nets recorded"
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# groups of both modes, merged by driving net
+set groups [dict create]
+foreach list $::env(HOLD_PATCH_LIST) {
+  set file [open $list]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} continue
+    if {[llength $line] != 4} {
+      close $file
+      error "hold patch list line not understood: $line"
+    }
+    lassign $line net names slack buffers
+    if {[dict exists $groups $net]} {
+      lassign [dict get $groups $net] known_names known_slack known_buffers
+      set names [lsort -unique [concat $known_names $names]]
+      set slack [expr {min($slack, $known_slack)}]
+      set buffers [expr {max($buffers, $known_buffers)}]
+    }
+    dict set groups $net [list $names $slack $buffers]
+  }
+  close $file
+}
+if {![dict size $groups]} {
   utl::report "hold patch: no endpoint to buffer"
   write_db $::env(PATCH_OUT)
   file copy -force $::env(PATCH_SPEF) $::env(PATCH_SPEF_OUT)
@@ -128,53 +253,62 @@ if {![llength $lines]} {
 set_routing_resources
 global_route -start_incremental
 
-# state before the patch
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-
 # buffers
 set inserted 0
 set patched 0
 set kept 0
-foreach line $lines {
-  lassign $line names slack buffers
+dict for {net group} $groups {
+  lassign $group names slack buffers
+  if {$net in $clock_names} {
+    error "hold endpoints on clock net $net: [join $names {, }]"
+  }
+
   # a group is buffered whole or not at all, since a load left behind gets faster
-  set pins {}
   set short {}
+  set places {}
   foreach name $names {
     set pin [get_pins $name]
     set setup [get_property $pin slack_max]
     if {$setup ne "INF" && $setup ne "" && $setup < $setup_margin + $buffers * $buffer_delay_slow} {
       lappend short [format "%s (setup %.1f ps)" $name $setup]
     }
-    lappend pins $pin
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+    set box [$iterm getBBox]
+    lappend places [list $pin [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
   }
   if {[llength $short]} {
-    utl::warn FLW 2 "[llength $names] loads kept without a buffer for setup: [join $short {, }]"
+    utl::warn FLW 2 "[llength $names] loads of $net kept without a buffer for setup: [join $short {, }]"
     incr kept [llength $names]
     continue
   }
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
-    set box [$iterm getBBox]
-    set x [expr {$x + [$box xCenter] / double($dbu)}]
-    set y [expr {$y + [$box yCenter] / double($dbu)}]
+
+  # a large group is split along its longer side, each part behind its own buffers
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set places [lsort -real -index $axis $places]
+  set parts [expr {int(ceil([llength $places] / double($group_loads)))}]
+  set size [expr {int(ceil([llength $places] / double($parts)))}]
+  for {set first 0} {$first < [llength $places]} {incr first $size} {
+    set part [lrange $places $first [expr {$first + $size - 1}]]
+    set pins [lmap place $part {lindex $place 0}]
+    set x [expr {[tcl::mathop::+ {*}[lmap place $part {lindex $place 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $part {lindex $place 2}]] / [llength $part]}]
+    for {set index 0} {$index < $buffers} {incr index} {
+      set buffer [format "hold_patch_%d" $inserted]
+      insert_buffer -buffer_cell [expr {[llength $pins] > 2 ? $group_buffer_cell : $buffer_cell}] \
+        -load_pins $pins -location [list $x $y] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      incr inserted
+    }
+    if {$parts > 1} {
+      utl::report "hold patch: [llength $pins] of [llength $places] loads of $net behind $buffer"
+    }
   }
-  set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-  for {set index 0} {$index < $buffers} {incr index} {
-    set buffer [format "hold_patch_%d" $inserted]
-    insert_buffer -buffer_cell [expr {[llength $pins] > 2 ? $group_buffer_cell : $buffer_cell}] \
-      -load_pins $pins -location $location \
-      -buffer_name $buffer -net_name ${buffer}_net
-    incr inserted
-  }
-  incr patched [llength $pins]
+  incr patched [llength $names]
 }
-utl::report "hold patch: $inserted buffers ahead of $patched endpoints, $kept kept for setup"
+utl::report "hold patch: [dict size $groups] nets, $inserted buffers ahead of $patched endpoints, $kept kept for setup"
 if {!$inserted} {
   global_route -end_incremental
   write_db $::env(PATCH_OUT)
@@ -208,6 +342,9 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {name net} $touched {
+  if {$name in $clock_names} {
+    error "a new buffer connects to clock net $name"
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -217,8 +354,10 @@ utl::report "hold patch: [dict size $touched] nets to route"
 global_route -end_incremental
 
 # the router can stop on a pin without an access point (DRT-1231), on a net that the patch did
-# not touch. The nets of that pin's cell then lose their wires too and the route runs again.
+# not touch. The signal nets of that pin's cell then lose their wires too and the route runs
+# again. Clock nets keep theirs, and a stop on a clock pin ends the stage.
 set reports $flow_dir/reports
+file mkdir $reports
 file delete $reports/hold_patch_drc.rpt
 for {set attempt 1} {$attempt <= 5} {incr attempt} {
   utl::teeStringBegin
@@ -226,20 +365,25 @@ for {set attempt 1} {$attempt <= 5} {incr attempt} {
   set log [utl::teeStringEnd]
   if {!$failed} break
   if {$message ne "DRT-1231" || $attempt == 5 ||
-      ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
+      ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> name pin_name]} {
     error "detailed route of the hold patch stopped: $message"
   }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "detailed route of the hold patch stopped on a pin of $name, which is not in the block"
   }
+  set stuck [$inst findITerm $pin_name]
+  if {$stuck ne "NULL" && [$stuck getNet] ne "NULL" && [[$stuck getNet] getName] in $clock_names} {
+    error "detailed route of the hold patch stopped on clock pin $name/$pin_name"
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL" || [$net getName] in $clock_names} continue
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::report "DRT-1231 on $name: its nets lose their wires; route again ($attempt)"
+  utl::report "DRT-1231 on $name/$pin_name: its cell's signal nets lose their wires; route again ($attempt)"
 }
 set violations 0
 if {[file exists $reports/hold_patch_drc.rpt]} {
@@ -251,6 +395,19 @@ if {$violations} {
   write_db [file rootname $::env(PATCH_OUT)]_drc.odb
   error "$violations routing violations remain after the hold patch"
 }
+
+# clock wires after the route
+set changed {}
+dict for {name digest} [clock_digests $clock_names] {
+  if {[dict get $clock_before $name] ne $digest} {
+    lappend changed $name
+  }
+}
+if {[llength $changed]} {
+  write_db [file rootname $::env(PATCH_OUT)]_clocks.odb
+  error "the hold patch's route changed [llength $changed] clock nets: [join [lrange $changed 0 19] {, }]"
+}
+utl::report "clock wires: [llength $clock_names] nets unchanged by the route"
 
 # the database is written before extraction, which drops the router's patches
 write_db $::env(PATCH_OUT)

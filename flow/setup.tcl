@@ -5,7 +5,7 @@ set vt_tags {L R SL}
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 
 # corners
-# the macros have a typical view only, so it serves both corners. The kit's Liberty has arcs from
+# the macros have a typical view only, so it serves every corner. The kit's Liberty has arcs from
 # output pins, and its fast RVT XOR cells have arcs that the slow ones lack. Both are known and
 # harmless, so their warnings are silenced.
 suppress_message STA 1212
@@ -14,7 +14,7 @@ suppress_message STA 1140
 # a stage may load one corner alone (CORNERS=fast): with both loaded, OpenSTA gives the divided
 # clock the slow corner's latency up to its divider at the fast corner too, which showed hold
 # misses of 46 ps on AXI scan shifts that the fast corner alone times at +8 ps.
-set corner_codes {slow SS fast FF}
+set corner_codes {slow SS typical TT fast FF}
 set corners {slow fast}
 if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
   set corners $::env(CORNERS)
