@@ -203,24 +203,26 @@ $(STAMP_DIR)/hold_patch: flow/eco_hold_patch.tcl flow/setup.tcl constraints/leaf
   $(FLOW_DIR)/eco_vt_hold.odb FORCE
 	+@$(call stamp,THREADS HOLD_PATCH_CHECKS)
 
-HOLD_PATCH_MODES  := func shift
-HOLD_PATCH_CHECKS := func:fast func:typical func:slow shift:fast shift:typical shift:slow
-HOLD_PATCH_CLOCKS := $(FLOW_DIR)/hold_patch_clocks.txt
+HOLD_PATCH_MODES    := func shift
+HOLD_PATCH_CHECKS   := func:fast func:typical func:slow shift:fast shift:typical shift:slow
+HOLD_PATCH_CLOCKS   := $(FLOW_DIR)/hold_patch_clocks.txt
+HOLD_PATCH_ARRIVALS := $(FLOW_DIR)/hold_patch_arrivals
 
 $(FLOW_DIR)/hold_patch.odb: $(STAMP_DIR)/hold_patch
 	for mode in $(HOLD_PATCH_MODES); do \
 	  HOLD_PATCH_STEP=find HOLD_PATCH_MODE=$$mode CORNERS=fast PATCH_IN=$(FLOW_DIR)/eco_vt_hold.odb \
 	    PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef HOLD_PATCH_LIST=$(FLOW_DIR)/hold_patch_endpoints_$$mode.txt \
+	    HOLD_PATCH_ARRIVALS=$(HOLD_PATCH_ARRIVALS) \
 	    $(call openroad,flow/eco_hold_patch.tcl,hold_patch_find_$$mode) || exit 1; \
 	done
 	HOLD_PATCH_STEP=insert HOLD_PATCH_MODE=func CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco_vt_hold.odb \
-	  PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef HOLD_PATCH_CLOCKS=$(HOLD_PATCH_CLOCKS) \
+	  PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef HOLD_PATCH_CLOCKS=$(HOLD_PATCH_CLOCKS) HOLD_PATCH_ARRIVALS=$(HOLD_PATCH_ARRIVALS) \
 	  HOLD_PATCH_LIST="$(foreach mode,$(HOLD_PATCH_MODES),$(FLOW_DIR)/hold_patch_endpoints_$(mode).txt)" \
 	  PATCH_OUT=$@ PATCH_SPEF_OUT=$(FLOW_DIR)/hold_patch.spef $(call openroad,flow/eco_hold_patch.tcl,hold_patch_insert)
 	failed=0; for check in $(HOLD_PATCH_CHECKS); do \
 	  mode=$${check%%:*}; corner=$${check#*:}; \
 	  ( HOLD_PATCH_STEP=check HOLD_PATCH_MODE=$$mode CORNERS=$$corner PATCH_IN=$@ PATCH_SPEF=$(FLOW_DIR)/hold_patch.spef \
-	    HOLD_PATCH_CLOCKS=$(HOLD_PATCH_CLOCKS) $(call openroad,flow/eco_hold_patch.tcl,hold_patch_check_$${mode}_$$corner) ) || failed=1; \
+	    HOLD_PATCH_CLOCKS=$(HOLD_PATCH_CLOCKS) HOLD_PATCH_ARRIVALS=$(HOLD_PATCH_ARRIVALS) $(call openroad,flow/eco_hold_patch.tcl,hold_patch_check_$${mode}_$$corner) ) || failed=1; \
 	done; exit $$failed
 
 # fill, views and GDS

@@ -2,8 +2,9 @@
 # The threshold-voltage stages leave hold misses where no cell on the path can change flavour
 # (route trial 8: scan inputs and macro inputs, -6.91 ps at FF). Each such endpoint gets buffers
 # in front of it, and only the nets of the new buffers are routed. The detailed route still
-# passes over the whole block twice, so the clock nets' wires are recorded before it and must
-# come out of it unchanged.
+# passes over the whole block twice and can rewire the pin access of clock nets beside the new
+# buffers, so every clock net's wire and every clock pin's arrival in func at FF and SS are recorded
+# before it, and the checks fail on a clock pin that moved.
 # HOLD_PATCH_STEP=find lists the endpoints of one mode at the fast corner; HOLD_PATCH_STEP=insert,
 # at the slow corner in func, buffers those of every list whose setup allows it, routes and
 # extracts; HOLD_PATCH_STEP=check times one mode at the corner that it loads.
@@ -80,7 +81,9 @@ proc clock_digests {names} {
   return $digests
 }
 
-# the recorded nets, and any clock net of this database, must match the record
+# the recorded nets, and any clock net of this database, must match the record. A changed wire is
+# returned rather than failed, because the router rewrites the pin access of clock nets beside new
+# buffers, and the clock arrivals decide whether it matters.
 proc compare_clock_wires {record} {
   if {![file exists $record]} {
     error "no record of the clock wires: $record"
@@ -100,17 +103,90 @@ proc compare_clock_wires {record} {
   }
   set names [lsort -unique [concat [dict keys $recorded] [clock_nets]]]
   set changed {}
+  set broken {}
   dict for {name digest} [clock_digests $names] {
     if {![dict exists $recorded $name]} {
-      lappend changed "$name (not recorded)"
+      lappend broken "$name (not recorded)"
+    } elseif {$digest in {missing unrouted}} {
+      lappend broken "$name ($digest)"
     } elseif {[dict get $recorded $name] ne $digest} {
-      lappend changed "$name ([expr {$digest in {missing unrouted} ? $digest : {wire changed}}])"
+      lappend changed $name
     }
   }
-  if {[llength $changed]} {
-    error "[llength $changed] clock nets differ from the record: [join [lrange $changed 0 19] {, }]"
+  if {[llength $broken]} {
+    error "[llength $broken] clock nets differ from the record: [join [lrange $broken 0 19] {, }]"
   }
-  utl::report "clock wires: [llength $names] nets as recorded"
+  return [list [llength $names] $changed]
+}
+
+# clock arrivals
+# register and macro clock pins as the timer marks them, and the CLK pins of the clock gates
+proc clock_arrivals {} {
+  set pins [get_pins -hierarchical * -filter "is_clock == 1 && direction == input"]
+  foreach cell [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+    lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  }
+  set arrivals [dict create]
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "no clock pin has an arrival"
+  }
+  return $arrivals
+}
+
+proc record_clock_arrivals {record} {
+  set arrivals [clock_arrivals]
+  set file [open $record w]
+  dict for {name arrival} $arrivals {
+    puts $file [list $name $arrival]
+  }
+  close $file
+  utl::report "clock arrivals: [dict size $arrivals] pins recorded in $record"
+}
+
+# every recorded pin against this session's arrivals; returns the pin count, the largest change
+# and its pin, and the pins over the limit
+proc compare_clock_arrivals {record limit} {
+  if {![file exists $record]} {
+    error "no record of the clock arrivals: $record"
+  }
+  set file [open $record]
+  set recorded [dict create]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]] || abs([lindex $line 1]) >= 1e6} {
+      close $file
+      error "clock arrival record line not understood: $line"
+    }
+    dict set recorded {*}$line
+  }
+  close $file
+  if {![dict size $recorded]} {
+    error "the clock arrival record $record lists no pin"
+  }
+  set arrivals [clock_arrivals]
+  set largest 0.0
+  set largest_pin ""
+  set moved {}
+  dict for {name before} $recorded {
+    if {![dict exists $arrivals $name]} {
+      lappend moved "$name (no arrival)"
+      continue
+    }
+    set change [expr {abs([dict get $arrivals $name] - $before)}]
+    if {$change >= $largest} {
+      set largest $change
+      set largest_pin $name
+    }
+    if {$change > $limit} {
+      lappend moved [format "%s (%+.2f ps)" $name [expr {[dict get $arrivals $name] - $before}]]
+    }
+  }
+  return [list [dict size $recorded] $largest $largest_pin $moved]
 }
 
 # margins
@@ -127,8 +203,12 @@ set group_buffer_cell BUFx4f_ASAP7_75t_R
 # loads behind one buffer at most
 set group_loads 8
 
+# a clock wire changed by the route passes only if no clock pin moved more than this in func at FF
+# or SS
+set clock_arrival_limit 1.0
+
 # the check fails on a hold miss at any corner, a setup miss at SS, a broken slew, capacitance
-# or fanout limit, or a clock wire that differs from the record
+# or fanout limit, a clock net lost or added, or a clock pin that moved over the limit
 if {$step eq "check"} {
   puts "after the hold patch, $mode at $corner:"
   report_worst_slack -max
@@ -151,8 +231,30 @@ if {$step eq "check"} {
   if {[regexp {VIOLATED} $limits]} {
     lappend misses "electrical limits"
   }
-  if {[catch {compare_clock_wires $::env(HOLD_PATCH_CLOCKS)} message]} {
-    lappend misses $message
+  if {[catch {compare_clock_wires $::env(HOLD_PATCH_CLOCKS)} wires]} {
+    lappend misses $wires
+  } else {
+    lassign $wires count changed
+    utl::report "clock wires: [llength $changed] of $count nets differ from the record\
+      ([expr {[llength $changed] ? [join $changed {, }] : {none}}])"
+  }
+
+  # arrivals in func at FF and SS only
+  # The wires are the same in both modes, and in shift the timer gives no arrival (-inf) at most
+  # register clock pins, so the shift checks report the changed nets alone.
+  if {$mode eq "func" && $corner ne "typical"} {
+    set record $::env(HOLD_PATCH_ARRIVALS)_$corner.txt
+    if {[catch {compare_clock_arrivals $record $clock_arrival_limit} result]} {
+      lappend misses $result
+    } else {
+      lassign $result count largest largest_pin moved
+      utl::report [format "clock arrivals at %s: largest change %.2f ps at %s over %d pins" \
+        $corner $largest $largest_pin $count]
+      if {[llength $moved]} {
+        lappend misses "[llength $moved] clock pins moved over $clock_arrival_limit ps:\
+          [join [lrange $moved 0 19] {, }]"
+      }
+    }
   }
   if {[llength $misses]} {
     error "the hold patch misses in $mode at $corner: [join $misses {, }]"
@@ -163,6 +265,9 @@ if {$step eq "check"} {
 }
 
 if {$step eq "find"} {
+  if {$mode eq "func"} {
+    record_clock_arrivals $::env(HOLD_PATCH_ARRIVALS)_$corner.txt
+  }
   puts "hold in $mode at $corner:"
   report_worst_slack -min
   report_tns -min
@@ -218,6 +323,7 @@ dict for {name digest} $clock_before {
 }
 close $file
 utl::report "clock wires: [llength $clock_names] nets recorded"
+record_clock_arrivals $::env(HOLD_PATCH_ARRIVALS)_$corner.txt
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -397,6 +503,7 @@ if {$violations} {
 }
 
 # clock wires after the route
+# the checks judge a changed wire by its clock arrivals at FF and SS
 set changed {}
 dict for {name digest} [clock_digests $clock_names] {
   if {[dict get $clock_before $name] ne $digest} {
@@ -404,10 +511,11 @@ dict for {name digest} [clock_digests $clock_names] {
   }
 }
 if {[llength $changed]} {
-  write_db [file rootname $::env(PATCH_OUT)]_clocks.odb
-  error "the hold patch's route changed [llength $changed] clock nets: [join [lrange $changed 0 19] {, }]"
+  utl::warn FLW 3 "the hold patch's route changed [llength $changed] of [llength $clock_names] clock nets:\
+    [join $changed {, }]"
+} else {
+  utl::report "clock wires: [llength $clock_names] nets unchanged by the route"
 }
-utl::report "clock wires: [llength $clock_names] nets unchanged by the route"
 
 # the database is written before extraction, which drops the router's patches
 write_db $::env(PATCH_OUT)
