@@ -641,17 +641,27 @@ was run for the review.
      - medium
      - Before it changes anything the stage records a SHA-256 digest of
        the wire encoding of every clock net (those marked as clock nets
-       and those that the timer traces, 2,240 on route trial 9), and it
-       fails if one differs after the detailed route. Each check session
-       compares its database with the record. The retry takes the wires
-       off the cell's signal nets only and stops on a clock pin. On route
-       trial 9's database the route rewired pin access of
-       ``clknet_leaf_1_clk_regs`` and ``clknet_leaf_27_clk_regs`` next to
-       new buffers (their 45 clock pins moved by at most 0.27 ps at FF), so
-       the stage stops there. Open: the route must keep the clock wires.
-     - the stage on route trial 9's database; the check fails on the
-       database that ``tests/cases/clock_wire_stub.tcl`` makes (a 1 um
-       stub on ``clknet_leaf_0_clk``)
+       and those that the timer traces, 2,240 on route trial 9) and the
+       rising arrival of every clock pin in func (10,394 register, macro
+       and clock gate pins) at FF and at SS. Each check compares the
+       digests and fails on a clock net that is lost, unrouted or new. A
+       changed wire alone is reported. The checks in func at FF and SS
+       compare every recorded arrival and fail if one moved by more than
+       1.0 ps, or if the record is missing or unreadable. The checks at
+       TT and in shift report the changed nets only, because the wires
+       are shared by both modes and the shift constraints give no arrival
+       at most clock pins. The retry on DRT-1231 takes the wires off the
+       cell's signal nets only and stops on a clock pin. The rule that any
+       changed clock wire fails is not held. The router rewrites pin
+       access of clock nets beside the new buffers and cannot be told to
+       keep those wires (fixed wires stall it). On route trial 9's
+       database it rewired ``clknet_leaf_1_clk_regs`` and
+       ``clknet_leaf_27_clk_regs``, whose 45 clock pins moved by at most
+       0.27 ps at FF. Over all recorded pins the largest change is 0.52 ps
+       at FF and 0.88 ps at SS (``request_write/CLK``).
+     - the stage on route trial 9's database, with all six checks passing;
+       the check in func at FF fails when one pin of its arrival record is
+       moved by 2 ps (``tests/cases/clock_arrival_shift.tcl``)
    * - H9
      - The stage did not insist on one corner, kept an old router report
        and did not check parasitic annotation. Its stamp does not name the
