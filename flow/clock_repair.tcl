@@ -296,3 +296,39 @@ proc report_clock_levels {} {
     utl::report [format "clock net level %d: worst load slew %.1f ps on %s" $level $slew $name]
   }
 }
+
+# clock buffers left without loads
+# moving registers between leaves can leave a leaf buffer that drives nothing, and a net with a
+# driver alone stops the detailed router (DRT-0222 in route trial 10's ECO, after the setup
+# round had moved every register off two leaves). Such a buffer goes with its net, and so does a
+# buffer above it that is left without loads in turn. Clock gates stay.
+proc remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed {}
+  while {1} {
+    set idle {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      lappend idle [list [$driver getInst] $net]
+    }
+    if {![llength $idle]} break
+    foreach entry $idle {
+      lassign $entry inst net
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  utl::report "[llength $removed] clock buffers without loads removed[expr {[llength $removed] ? ": [join $removed {, }]" : ""}]"
+  return $removed
+}
+

@@ -139,7 +139,14 @@ proc balance_port_registers {clock tolerance distance} {
   }
   utl::report [format "%s port registers: %d, mean arrival %.1f ps, %d moved to another leaf" \
     $clock [llength $registers] $mean $moved]
-  return [lsort -unique $touched]
+  remove_idle_clock_buffers
+  set kept {}
+  foreach name [lsort -unique $touched] {
+    if {[$block findNet $name] ne "NULL"} {
+      lappend kept $name
+    }
+  }
+  return $kept
 }
 
 # port-register groups
