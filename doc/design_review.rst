@@ -678,6 +678,86 @@ was run for the review.
        sign-off's parasitics check.
      - sign-off's parasitics check
 
+Faults found after release 1.1
+------------------------------
+
+Release 1.1 (route trial 9) was signed off, but its clock tree missed the
+specification inside the tree, and its flow timed some stages against other
+port constraints than sign-off. Each row was fixed in the flow. Route trial
+10, the closing run meant for release 1.2, stopped in the ECO's hold round
+(row C6), so the rows are covered as far as that run went.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Neither SDC named a clock-path slew limit, so nothing held the tree
+       to the specification's 60 ps: sign-off's clock check reads register
+       and macro clock pins only (46.8 ps at TT), while the own report read
+       103.2 ps at TT and 112.9 ps at SS at the input of
+       ``clkbuf_leaf_27_clk_regs``, and 74.3 ps at SS inside the tree of
+       ``u_ingress.stage[5]``.
+     - high
+     - Both SDCs set ``set_max_transition -clock_path 60`` on their clocks,
+       held at every corner. The tree stage and the global-route stage mend
+       every clock net over 40 ps at SS on the global routes (rows T1, T2).
+     - own clock-slew check on route trial 10's routed database: no pin
+       over 60 ps at SS, TT or FF (worst 45.1 ps at SS, from 113.0 ps). The
+       final database and sign-off's electrical check are not yet run
+   * - C2
+     - The own clock-slew check printed PASS, "not applicable", when the
+       SDC set no limit.
+     - medium
+     - The check holds every clock-network pin to the SDC's limit at each
+       corner and to 60 ps at TT, and fails when a clock has no limit.
+     - its self-test (a 5 ps limit, and an SDC with no limit); route trial
+       9's database fails at every corner (56 pins over at SS)
+   * - C3
+     - The ``clk`` port's net ran from the south pin to a root buffer near
+       the core's centre: 113.0 ps at SS and 76.4 ps at TT at
+       ``clkbuf_0_clk/A`` with the SDC's BUFx2 driving cell.
+     - medium
+     - A root buffer sits at the pin. The SDC states the BUFx2 driving cell
+       on ``clk`` with its reason, and the integration notes give the edge
+       that the top must deliver.
+     - own clock-slew check on route trial 10's routed database: 15.6 ps at
+       SS at the root buffer's input
+   * - C4
+     - The core clock's 563 port registers spread over 67.6 ps at SS and
+       60.6 ps at FF against the specification's 30 ps. The tree stage had
+       balanced them on placement estimates, and the late end sat on the
+       slowest leaf of the ungated tree.
+     - high
+     - The tree stage and the global-route stage balance each leaf of port
+       registers on the global routes, by a buffer ahead of its driver and
+       by the driver's size (trial: 19.0 ps at SS on the last global route).
+     - own port-skew check on route trial 10's routed database: 23.5 ps at
+       FF, 42.3 ps at SS (the detailed route moved the leaves 21 ps further
+       apart than the global route left them). Open
+   * - C5
+     - Route trial 9 moved its checkout across four commits during the run
+       and had its pending list put in place by a script.
+     - medium
+     - The closing run reads one commit in a checkout of its own, with the
+       pending list that the commit holds.
+     - route trial 10 record
+   * - C6
+     - The ECO's setup round moved every register off two leaves of the
+       tree, and the hold round's whole-block detailed route stopped with
+       DRT-0222 on their buffers, which drove nets with no load (route
+       trial 10). The tree stage had left two more such buffers.
+     - high
+     - Every register move ends by removing each clock buffer without a
+       load, and any buffer above it left without a load in turn.
+     - route trial 10's ECO setup database: six buffers removed, no clock
+       net without a load left
+
 Review of the clock-tree stage
 ------------------------------
 

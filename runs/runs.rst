@@ -271,6 +271,15 @@ utilization of the core.
      - 0 (global route)
      - 0 (router, round 10; ECO route; hold patch route)
      - 85,659 cells, 59.9%
+   * - route trial 10 (placement 18), ``make signoff``
+     - f3454d0 (flow of c7f35cc)
+     - ECO hold round, stopped by DRT-0222 on two clock buffers without loads
+     - -37.1 (global route); -74.5 (extracted, before the ECO)
+     - -16,590 (extracted, before the ECO)
+     - -27.2 (extracted, before the ECO)
+     - 0 (global route)
+     - 0 (router)
+     - not recorded
 
 RTL freeze
 ----------
@@ -324,3 +333,9 @@ Records
 - `route_trial_9.rst`: the closing run, with the hold patch stage developed
   on route trial 8's database, the constraints-before-wires fault that its
   first sign-off found, the port-register groups and the CI time
+- `route_trial_10.rst`: the closing run of the new clock tree, stopped in the
+  ECO's hold round, with the clock slew by place and the port-register spread
+  at each stage
+- `stage_timing.rst`: each timing stage's set-up against sign-off's on route
+  trial 9's final database, with the constraints read before and after the
+  wires
