@@ -154,12 +154,26 @@ Timing along the flow
      -
      - +20.0 / 0
 
+Worst endpoints on the extracted wires before the ECO (route stage report):
+
+::
+
+   max_delay/setup group core_clk
+   u_leaf_tables.age_bits[1977]/D (SDFHx1_ASAP7_75t_L) 1171.55 1246.04  -74.49 (VIOLATED)
+   min_delay/hold group core_clk
+   tm_ing_desc_reg[66]/SI (SDFHx1_ASAP7_75t_L)  412.51  390.55  -21.96 (VIOLATED)
+
 The tree stage's hold repair inserted 4,091 buffers and left -3.80 ps,
 where route trial 9's inserted 45 and left -73.6 ps; its area grew 2.7%
 against 3.3%. The cause was not traced. The
 global-route stage's clock steps came after its timing repair, which is why
 its TNS is four times route trial 9's. The detailed route ended clean after
 its rounds (31,769 violations in the first).
+
+The routed layout, M2 to M7 (``scripts/gds_image.py`` on a GDS streamed from
+the routed database):
+
+.. image:: route_trial_10.png
 
 The failure
 -----------
