@@ -555,7 +555,7 @@ shows it before the next full run.
        stage's set-up then gives sign-off's reference registers and every
        endpoint's slack at SS and FF within 0.001 ps, where the old order
        was off by up to 19 ps on about 690 endpoints.
-     - stage timing record (``runs/stage_timing.rst``)
+     - run record "Stage timing against sign-off"
    * - K7
      - A hold buffer ahead of one load of a multi-load net takes that
        load's wire off the net, so the other loads get faster. On route

@@ -27,7 +27,7 @@ and met the clock slew in func at SS, TT and FF on the routed database, but stop
 in the ECO's hold round with DRT-0222 on two clock buffers that the ECO had
 left without loads, so **release 1.2 is not made** and nothing after the ECO
 ran on the new tree. The fix is in `924709c`. The figures below name their
-run; `runs/route_trial_9.rst` and `runs/route_trial_10.rst` are the records.
+run, and the run records of route trials 9 and 10 give the runs.
 
 | target | specification | release 1.1 (route trial 9, final database) | `main`'s flow (route trial 10, routed database) | status |
 |---|---|---|---|---|
