@@ -190,7 +190,10 @@ From ``924709c`` every register move ends by removing each clock buffer
 whose net has no load, and then any buffer above it that is left without
 loads. On this run's ECO setup database the step removed six buffers
 (the four above and the two delay buffers ahead of them) and left no clock
-net without a load.
+net without a load. The ECO was then started again on this run's routed
+database with ``924709c``'s scripts, in a build folder of its own: its setup
+round removed the same six buffers, and its hold round was still in its
+detailed route when this record was written, so its outcome is not known.
 
 CI
 --
