@@ -156,6 +156,21 @@ proc repair_clock_net {net slew target} {
   }
   set input_net [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
 
+  # the buffer at a clock pin stays the port's one load, in its own flavour, and is only sized
+  # up: route trial 10's global-route stage cloned clkbuf_pin_0, an SLVT buffer that the list of
+  # sizes did not hold, and so loaded the clk port with a second buffer
+  if {[$input_net getFirstOutput] eq "NULL" && [llength [$input_net getBTerms]]} {
+    set flavour L
+    regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour
+    set sizes [lmap size $::clock_buffer_sizes {regsub {_L$} $size "_$flavour"}]
+    set bigger [larger_size $master $sizes $ratio]
+    if {$bigger ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      return "[$inst getName] $master -> $bigger at the [$input_net getName] pin"
+    }
+    return "left alone: [$inst getName] ($master) at the [$input_net getName] pin at full size"
+  }
+
   # loads far from their driver: a repeater halfway, which drives them all. It adds a level to the
   # branch, so a net just over the target is sized up instead.
   lassign [iterm_point $driver] dx dy
