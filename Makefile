@@ -174,12 +174,22 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco_hold
 	ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(call openroad,flow/eco.tcl,eco_hold)
 
+# the port-register leaves, balanced again on the extracted wires of the ECO's whole-block route;
+# only the nets of the cells that it adds, takes out or resizes are routed again
+$(STAMP_DIR)/port_patch: flow/port_patch.tcl flow/port_clocks.tcl flow/clock_repair.tcl flow/setup.tcl \
+  constraints/leaf_lb_func.sdc $(FLOW_DIR)/eco.odb FORCE
+	+@$(call stamp,THREADS)
+
+$(FLOW_DIR)/port_patch.odb: $(STAMP_DIR)/port_patch
+	CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco.odb PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef PATCH_OUT=$@ \
+	  PATCH_SPEF_OUT=$(FLOW_DIR)/port_patch.spef $(call openroad,flow/port_patch.tcl,port_patch)
+
 # the last setup and slew misses, mended by threshold voltage on the routed wires (no new route)
-$(STAMP_DIR)/eco_vt: flow/eco_vt.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/eco.odb FORCE
+$(STAMP_DIR)/eco_vt: flow/eco_vt.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/port_patch.odb FORCE
 	+@$(call stamp,THREADS)
 
 $(FLOW_DIR)/eco_vt.odb: $(STAMP_DIR)/eco_vt
-	CORNERS=slow VT_IN=$(FLOW_DIR)/eco.odb VT_SPEF=$(FLOW_DIR)/eco_hold.spef VT_OUT=$@ \
+	CORNERS=slow VT_IN=$(FLOW_DIR)/port_patch.odb VT_SPEF=$(FLOW_DIR)/port_patch.spef VT_OUT=$@ \
 	  $(call openroad,flow/eco_vt.tcl,eco_vt)
 
 # the last hold misses, mended by threshold voltage on the routed wires (no new route): the fast
@@ -189,11 +199,11 @@ $(STAMP_DIR)/eco_vt_hold: flow/eco_vt_hold.tcl flow/setup.tcl constraints/leaf_l
 	+@$(call stamp,THREADS)
 
 $(FLOW_DIR)/eco_vt_hold.odb: $(STAMP_DIR)/eco_vt_hold
-	HOLD_VT_STEP=find CORNERS=fast VT_IN=$(FLOW_DIR)/eco_vt.odb VT_SPEF=$(FLOW_DIR)/eco_hold.spef \
+	HOLD_VT_STEP=find CORNERS=fast VT_IN=$(FLOW_DIR)/eco_vt.odb VT_SPEF=$(FLOW_DIR)/port_patch.spef \
 	  HOLD_VT_LIST=$(FLOW_DIR)/eco_vt_hold_cells.txt $(call openroad,flow/eco_vt_hold.tcl,eco_vt_hold_find)
-	HOLD_VT_STEP=swap CORNERS=slow VT_IN=$(FLOW_DIR)/eco_vt.odb VT_SPEF=$(FLOW_DIR)/eco_hold.spef \
+	HOLD_VT_STEP=swap CORNERS=slow VT_IN=$(FLOW_DIR)/eco_vt.odb VT_SPEF=$(FLOW_DIR)/port_patch.spef \
 	  HOLD_VT_LIST=$(FLOW_DIR)/eco_vt_hold_cells.txt VT_OUT=$@ $(call openroad,flow/eco_vt_hold.tcl,eco_vt_hold_swap)
-	HOLD_VT_STEP=find CORNERS=fast VT_IN=$@ VT_SPEF=$(FLOW_DIR)/eco_hold.spef \
+	HOLD_VT_STEP=find CORNERS=fast VT_IN=$@ VT_SPEF=$(FLOW_DIR)/port_patch.spef \
 	  HOLD_VT_LIST=$(FLOW_DIR)/eco_vt_hold_left.txt $(call openroad,flow/eco_vt_hold.tcl,eco_vt_hold_check)
 
 # the hold misses that no flavour change mends get delay buffers ahead of their endpoints, and
@@ -212,12 +222,12 @@ HOLD_PATCH_ARRIVALS := $(FLOW_DIR)/hold_patch_arrivals
 $(FLOW_DIR)/hold_patch.odb: $(STAMP_DIR)/hold_patch
 	for mode in $(HOLD_PATCH_MODES); do \
 	  HOLD_PATCH_STEP=find HOLD_PATCH_MODE=$$mode CORNERS=fast PATCH_IN=$(FLOW_DIR)/eco_vt_hold.odb \
-	    PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef HOLD_PATCH_LIST=$(FLOW_DIR)/hold_patch_endpoints_$$mode.txt \
+	    PATCH_SPEF=$(FLOW_DIR)/port_patch.spef HOLD_PATCH_LIST=$(FLOW_DIR)/hold_patch_endpoints_$$mode.txt \
 	    HOLD_PATCH_ARRIVALS=$(HOLD_PATCH_ARRIVALS) \
 	    $(call openroad,flow/eco_hold_patch.tcl,hold_patch_find_$$mode) || exit 1; \
 	done
 	HOLD_PATCH_STEP=insert HOLD_PATCH_MODE=func CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco_vt_hold.odb \
-	  PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef HOLD_PATCH_CLOCKS=$(HOLD_PATCH_CLOCKS) HOLD_PATCH_ARRIVALS=$(HOLD_PATCH_ARRIVALS) \
+	  PATCH_SPEF=$(FLOW_DIR)/port_patch.spef HOLD_PATCH_CLOCKS=$(HOLD_PATCH_CLOCKS) HOLD_PATCH_ARRIVALS=$(HOLD_PATCH_ARRIVALS) \
 	  HOLD_PATCH_LIST="$(foreach mode,$(HOLD_PATCH_MODES),$(FLOW_DIR)/hold_patch_endpoints_$(mode).txt)" \
 	  PATCH_OUT=$@ PATCH_SPEF_OUT=$(FLOW_DIR)/hold_patch.spef $(call openroad,flow/eco_hold_patch.tcl,hold_patch_insert)
 	failed=0; for check in $(HOLD_PATCH_CHECKS); do \

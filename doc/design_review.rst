@@ -844,3 +844,61 @@ database at SS and FF.
        the code does.
      - reading
 
+
+Review of the port-register patch
+---------------------------------
+
+The port-register patch (``flow/port_patch.tcl``) balances the port
+registers' leaves again on the extracted wires of the ECO's whole-block
+route, and routes only the nets that it changes. It was reviewed from its
+script and from planning runs on route trial 10's routed database, by a
+review with no part in writing it. The review timed the plan at SS and FF
+and ran no detailed route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan was timed with the extracted wires of every net whose pins
+       changed dropped, not only those of the new buffers' nets, so it read
+       19.8 ps where the same plan reads 24.9 ps with those wires kept. A
+       buffer ahead of a large driver moved its leaf by 17 to 18 ps, not
+       the 25 ps that the plan assumes, and the stage handed on its result
+       whatever the spread after the route.
+     - medium
+     - The SPEF is read again after the edits, so that only the new
+       buffers' nets are without wires (the plan then reads 21.1 ps). Each
+       round's routed database and wires are kept, and the stage hands on
+       the one with the smallest spread, its input included. A second
+       round runs when the first leaves more than 25 ps.
+     - routed trial of the stage (run record)
+   * - E2
+     - The stage moves whole leaves at FF by up to the hold round's 16 ps
+       margin after that round has run: on the plan, six stepped leaves
+       moved by -15.0 to +16.7 ps at FF, and a new worst hold endpoint
+       appeared at -29.4 ps against -27.2 ps before the ECO.
+     - medium
+     - Not changed in the stage. The threshold-voltage hold stage and the
+       hold patch run after it and time hold on its wires, and the hold
+       patch check fails on any hold miss in func or shift.
+     - hold patch check of the closing run
+   * - E3
+     - Where a delay buffer drives the registers itself, after a clock
+       gate, taking it out removes the leaf's net, and a second removal on
+       the same leaf stopped with an unknown net.
+     - low
+     - The leaf takes the name of the net that its registers join. No leaf
+       is driven so on route trial 10.
+     - reading
+   * - E4
+     - A new buffer could take the name of one that the round had taken
+       out, so that an earlier SPEF put old wires on the new nets.
+     - low
+     - Buffers go in before any comes out in a round.
+     - planning run: no new name matches a removed one

@@ -1,0 +1,358 @@
+# port-register leaves, balanced again on the routed wires
+# The tree and global-route stages balance the leaves of the port registers on global routes, and
+# the ECO's whole-block detailed route then rewires the tree: on route trial 10's routed database
+# the port registers spread over 42.3 ps at SS, where the global-route stage had left 21.5 ps on
+# its own routes. This stage reads the extracted wires of the ECO's route, at the slow corner in
+# func, and moves each leaf toward one centre: by whole delay buffers, taken out from ahead of its
+# driver or put there, and then by the size of its driver. Only the nets of the new, removed and
+# resized cells are routed again. The wires are then extracted and the spread is timed on them.
+# Delay buffers and resized drivers time as the routed wires stand: a resized driver keeps its
+# nets' extracted wires, and a new buffer's nets, which are short, have none until the route.
+source flow/setup.tcl
+source flow/port_clocks.tcl
+if {$corners ne "slow"} {
+  error "the port-register patch loads the slow corner alone, not: $corners"
+}
+load_design $::env(PATCH_IN)
+set ::clock_tree_built 1
+# the wires come before the constraints, as in sign-off (flow/eco_hold_patch.tcl)
+read_spef -corner slow $::env(PATCH_SPEF)
+load_constraints constraints/leaf_lb_func.sdc
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# own check's limit on the spread, what a round aims at, and the spread over which a second round
+# runs: the ECO's route moved single leaves by up to 4 ps against their global routes, and a new
+# buffer's wires are timed only after it.
+# Whole steps aim at a wider spread, which the drivers' sizes then narrow: on route trial 10's
+# routed database, steps alone that reached 24.6 ps took out 49 delay buffers and moved every
+# port register by a step.
+set limit 30.0
+set goal 20.0
+set again 25.0
+set step_goal 27.0
+set step 25.0
+set delay_buffer BUFx4_ASAP7_75t_L
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set slew_target 40.0
+
+# leaf name -> {mean earliest latest} of its port registers
+proc leaf_arrivals {} {
+  set times [dict create]
+  foreach entry [port_register_arrivals core_clk] {
+    lassign $entry inst net root arrival
+    dict lappend times [$net getName] $arrival
+  }
+  set leaves [dict create]
+  dict for {name list} $times {
+    dict set leaves $name [list [expr {[tcl::mathop::+ {*}$list] / [llength $list]}] \
+      [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
+  }
+  return $leaves
+}
+
+proc spread_text {leaves} {
+  set lows [lmap {name entry} $leaves {lindex $entry 1}]
+  set highs [lmap {name entry} $leaves {lindex $entry 2}]
+  set low [tcl::mathfunc::min {*}$lows]
+  set high [tcl::mathfunc::max {*}$highs]
+  return [list [expr {$high - $low}] [format "%d leaves, %.1f to %.1f ps, spread %.1f ps" \
+    [dict size $leaves] $low $high [expr {$high - $low}]]]
+}
+
+# delay buffers that an earlier balance stacked ahead of a leaf's driver, each on a net of its own
+proc removable_delays {name} {
+  global block
+  set driver [[[$block findNet $name] getFirstOutput] getInst]
+  set count 0
+  if {[string match port_leaf_delay_* [$driver getName]]} {
+    set buffer $driver
+  } else {
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+    if {[llength [$net getITerms]] != 2} {
+      return 0
+    }
+    set buffer [[$net getFirstOutput] getInst]
+  }
+  while {[string match port_leaf_delay_* [$buffer getName]]} {
+    incr count
+    set net [[$buffer findITerm A] getNet]
+    if {[llength [$net getITerms]] != 2} break
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} break
+    set buffer [$output getInst]
+  }
+  return $count
+}
+
+# whole steps for each leaf toward a centre: the centre is the one that brings the predicted
+# spread under the step goal with the fewest buffers put in or taken out, or else the smallest
+# spread. A leaf gets at most one new buffer a round.
+proc plan_steps {leaves step} {
+  set limits [dict create]
+  dict for {name entry} $leaves {
+    dict set limits $name [removable_delays $name]
+  }
+  set means [lmap {name entry} $leaves {lindex $entry 0}]
+  set first [expr {floor([tcl::mathfunc::min {*}$means])}]
+  set last [expr {ceil([tcl::mathfunc::max {*}$means])}]
+  set best ""
+  for {set centre $first} {$centre <= $last} {set centre [expr {$centre + 0.5}]} {
+    set low ""
+    set high ""
+    set cost 0
+    set steps [dict create]
+    dict for {name entry} $leaves {
+      lassign $entry mean earliest latest
+      set count [expr {round(($centre - $mean) / $step)}]
+      set count [expr {max(-[dict get $limits $name], min(1, $count))}]
+      dict set steps $name $count
+      incr cost [expr {abs($count)}]
+      set shift [expr {$count * $step}]
+      set low [expr {$low eq "" ? $earliest + $shift : min($low, $earliest + $shift)}]
+      set high [expr {$high eq "" ? $latest + $shift : max($high, $latest + $shift)}]
+    }
+    set spread [expr {$high - $low}]
+    set score [expr {$spread <= $::step_goal ? $cost : 1000 + $spread}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $centre $spread $steps]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+# a leaf's driver is given the size that brings its mean nearest the centre, with every load
+# under the slew target; a driver that is not a buffer of the list keeps its size
+proc leaf_mean {pins} {
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc size_leaf {name pins centre} {
+  global block leaf_sizes slew_target
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set original [[$driver getMaster] getName]
+  if {[lsearch -exact $leaf_sizes $original] < 0} {
+    return ""
+  }
+  set best $original
+  set best_error [expr {abs([leaf_mean $pins] - $centre)}]
+  foreach size $leaf_sizes {
+    if {$size eq $original} continue
+    $driver swapMaster [[ord::get_db] findMaster $size]
+    if {[load_slew $net] > $slew_target} continue
+    set error [expr {abs([leaf_mean $pins] - $centre)}]
+    if {$error < $best_error - 0.5} {
+      set best $size
+      set best_error $error
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster $best]
+  return [expr {$best eq $original ? "" : $driver}]
+}
+
+# a cell is unchanged if it was there before with the same master and place, and is not one of
+# the new buffers, which may take the name of a buffer that the round took out
+proc unchanged {inst before made} {
+  set name [$inst getName]
+  return [expr {![dict exists $made $name] && [dict exists $before $name] &&
+    [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+
+proc route_touched {touched before made} {
+  global block reports
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[unchanged $inst $before $made] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    if {[unchanged $inst $before $made]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    incr count
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::report "port-register patch: $count nets to route"
+  global_route -end_incremental -allow_congestion
+
+  # the router can stop on a pin without an access point (DRT-1231), on a net that the patch did
+  # not touch: that pin's cell's nets then lose their wires too and the route runs again
+  file delete $reports/port_patch_drc.rpt
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/port_patch_drc.rpt -droute_end_iter 20 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$message ne "DRT-1231" || $attempt == 5 ||
+        ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
+      error "detailed route of the port-register patch stopped: $message"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "detailed route of the port-register patch stopped on a pin of $name, which is not in the block"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::report "DRT-1231 on $name: its cell's nets lose their wires; route again ($attempt)"
+  }
+  set violations 0
+  if {[file exists $reports/port_patch_drc.rpt]} {
+    set file [open $reports/port_patch_drc.rpt]
+    set violations [regexp -all {violation type} [read $file]]
+    close $file
+  }
+  if {$violations} {
+    write_db [file rootname $::env(PATCH_OUT)]_drc.odb
+    error "$violations routing violations remain after the port-register patch"
+  }
+}
+
+set leaves [leaf_arrivals]
+lassign [spread_text $leaves] spread text
+utl::report "port registers on the ECO's wires at SS: $text"
+
+# each round's routed database and wires are kept, and the stage hands on the one with the
+# smallest spread, the input included: the timing of a round's plan leaves the new buffers'
+# nets without wires, and steps ahead of large drivers came out near 18 ps, not 25
+set spef $::env(PATCH_SPEF)
+set best [list $spread $::env(PATCH_IN) $spef $text $leaves]
+set base [file rootname $::env(PATCH_OUT)]
+for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $again)} {incr round} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set_routing_resources
+  global_route -start_incremental
+  set touched [dict create]
+  set made [dict create]
+
+  # whole steps
+  # buffers go in before any comes out, so that no new buffer takes a removed one's name, which
+  # the wires of an earlier SPEF still carry
+  lassign [plan_steps $leaves $step] centre predicted steps
+  set added 0
+  set removed 0
+  dict for {name count} $steps {
+    for {set index 0} {$index < $count} {incr index} {
+      set new [delay_port_leaf $name $delay_buffer]
+      dict set made [$new getName] 1
+      foreach net [mark_clock_nets $new] {
+        dict set touched $net 1
+      }
+      incr added
+    }
+  }
+  dict for {name count} $steps {
+    for {set index 0} {$index < -$count} {incr index} {
+      # the net that the leaf's driver joins again changes its pins. Where the delay buffer drove
+      # the registers itself, after a gate, they move to that net, which is then the leaf.
+      set driver [[[$block findNet $name] getFirstOutput] getInst]
+      set own [string match port_leaf_delay_* [$driver getName]]
+      if {$own} {
+        set upper [[$driver findITerm A] getNet]
+      } else {
+        set upper [[[[[$driver findITerm A] getNet] getFirstOutput] getInst] findITerm A]
+        set upper [$upper getNet]
+      }
+      if {![undelay_port_leaf $name]} {
+        error "no delay buffer to take out ahead of leaf $name"
+      }
+      dict set touched [$upper getName] 1
+      if {$own} {
+        set name [$upper getName]
+      }
+      incr removed
+    }
+  }
+
+  # the nets that only changed pins get their extracted wires back
+  read_spef -corner slow $spef
+  set leaves [leaf_arrivals]
+  utl::report [format "round %d: centre %.1f ps, %d delay buffers put in and %d taken out (predicted spread %.1f ps): %s" \
+    $round $centre $added $removed $predicted [lindex [spread_text $leaves] 1]]
+
+  # sizes, for the leaves whose registers lie outside a window of the goal's width, less a ps at
+  # each end, around the centre
+  set resized 0
+  set pins [dict create]
+  foreach entry [port_register_arrivals core_clk] {
+    lassign $entry inst net root arrival
+    dict lappend pins [$net getName] [get_pins "[$inst getName]/CLK"]
+  }
+  dict for {name entry} $leaves {
+    lassign $entry mean earliest latest
+    if {$earliest >= $centre - $goal / 2 + 1.0 && $latest <= $centre + $goal / 2 - 1.0} continue
+    set driver [size_leaf $name [dict get $pins $name] $centre]
+    if {$driver ne ""} {
+      incr resized
+    }
+  }
+  set leaves [leaf_arrivals]
+  utl::report "round $round: $resized drivers resized: [lindex [spread_text $leaves] 1]"
+  if {!$added && !$removed && !$resized} {
+    global_route -end_incremental -allow_congestion
+    break
+  }
+  route_touched $touched $before $made
+
+  # the routed wires
+  # the database is written before extraction, which drops the router's patches
+  write_db ${base}_round$round.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef ${base}_round$round.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  set leaves [leaf_arrivals]
+  lassign [spread_text $leaves] spread text
+  utl::report "round $round, routed and extracted: $text"
+  if {$spread < [lindex $best 0]} {
+    set best [list $spread ${base}_round$round.odb $spef $text $leaves]
+  }
+}
+
+lassign $best spread database spef text leaves
+file copy -force $database $::env(PATCH_OUT)
+file copy -force $spef $::env(PATCH_SPEF_OUT)
+set file [open $reports/port_patch.txt w]
+puts $file "port registers at SS after the port-register patch: $text (limit $limit ps), from [file tail $database]"
+dict for {name entry} $leaves {
+  puts $file [format "%-60s mean %.1f, %.1f to %.1f ps" $name {*}$entry]
+}
+close $file
+utl::report "port-register patch: [file tail $database] handed on, $text"
+if {$spread > $limit} {
+  utl::warn FLW 4 "port registers spread over $spread ps at SS after the patch, over the limit of $limit ps"
+}
