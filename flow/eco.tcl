@@ -57,14 +57,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# port-register clocks, once, on the extracted tree (flow/port_clocks.tcl)
+# port-register clocks
+# the ECO leaves the tree alone and reports the groups: the port-register patch after it balances
+# the leaves on the wires of its route. Route trial 11's setup round moved 33 registers between
+# leaves, which put 28 on one BUFx4, and after the hold round's route that leaf came 30 ps late.
 set clock_nets {}
-# as in the tree stage (flow/cts.tcl). The new buffers' nets have no extracted wires, so they are
-# timed on their pins' loads alone.
 if {$kind eq "setup"} {
   source flow/port_clocks.tcl
-  set clock_nets [delay_port_gates core_clk 12.0 BUFx8_ASAP7_75t_L 2]
-  lappend clock_nets {*}[balance_port_registers core_clk 12.0 25.0]
   dict for {root times} [port_register_groups core_clk] {
     utl::report [format "port registers behind %s: %d, %.1f to %.1f ps" $root [llength $times] \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
