@@ -685,7 +685,8 @@ Release 1.1 (route trial 9) was signed off, but its clock tree missed the
 specification inside the tree, and its flow timed some stages against other
 port constraints than sign-off. Each row was fixed in the flow. Route trial
 10, the closing run meant for release 1.2, stopped in the ECO's hold round
-(row C6), so the rows are covered as far as that run went.
+(row C6), and route trial 11 failed sign-off's clock check on one leaf that
+the ECO had overloaded (row C7).
 
 .. list-table::
    :header-rows: 1
@@ -739,7 +740,8 @@ port constraints than sign-off. Each row was fixed in the flow. Route trial
        by the driver's size (trial: 19.0 ps at SS on the last global route).
      - own port-skew check on route trial 10's routed database: 23.5 ps at
        FF, 42.3 ps at SS (the detailed route moved the leaves 21 ps further
-       apart than the global route left them). Open
+       apart than the global route left them); route trial 11's final
+       database: 66.9 ps at SS, 38.1 ps at FF (row C7). Open
    * - C5
      - Route trial 9 moved its checkout across four commits during the run
        and had its pending list put in place by a script.
@@ -756,7 +758,29 @@ port constraints than sign-off. Each row was fixed in the flow. Route trial
      - Every register move ends by removing each clock buffer without a
        load, and any buffer above it left without a load in turn.
      - route trial 10's ECO setup database: six buffers removed, no clock
-       net without a load left
+       net without a load left; route trial 11 removed one and its ECO
+       routed clean
+   * - C7
+     - The ECO's setup round moved 33 port registers between leaves on the
+       extracted tree and put 28 on a BUFx4 leaf. After the hold round's
+       whole-block route that leaf read 436.9 to 447.3 ps at SS and 89.4 ps
+       of clock slew at its registers, and sign-off failed its clock slew
+       at TT (66.6 ps) and port skew (44.8 ps from the mean against 44.4 ps)
+       there (route trial 11).
+     - high
+     - The ECO moves no register and delays no clock gate. A port-register
+       patch after the ECO balances the leaves on the extracted wires of
+       its route, and routes only the nets that it changes (rows E1 to E4).
+     - planned on route trial 11's ECO database: 25.6 ps at SS, that leaf
+       within it. Not yet run in a closing run
+   * - C8
+     - The global-route stage cloned the buffer at the ``clk`` pin, an
+       SLVT BUFx12 that its list of sizes did not hold, so the port drove
+       two buffers (route trial 10).
+     - low
+     - The buffer at a clock pin is only sized up, in its own flavour.
+     - route trial 10's tree-stage database: BUFx12 to BUFx16f to BUFx24,
+       then left alone
 
 Review of the clock-tree stage
 ------------------------------

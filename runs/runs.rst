@@ -280,6 +280,15 @@ utilization of the core.
      - 0 (global route)
      - 0 (router)
      - not recorded
+   * - route trial 11 (placement 18), ``make signoff``
+     - f3454d0 (flow of 8ceeb09)
+     - whole sign-off, own checks and views (SIGNOFF FAIL: clocks, on one overloaded leaf)
+     - -27.5 (global route); -76.0 (extracted, before the ECO); +11.2 (sign-off, SS)
+     - 0 (sign-off)
+     - +3.02 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router; ECO route; hold patch route)
+     - 85,738 cells, 60.0%
 
 RTL freeze
 ----------
@@ -336,6 +345,9 @@ Records
 - `route_trial_10.rst`: the closing run of the new clock tree, stopped in the
   ECO's hold round, with the clock slew by place and the port-register spread
   at each stage
+- Route trial 11: the closing run of ``8ceeb09``, whose sign-off failed on
+  one port-register leaf that the ECO had overloaded, with the own checks and
+  timing by stage
 - `stage_timing.rst`: each timing stage's set-up against sign-off's on route
   trial 9's final database, with the constraints read before and after the
   wires

@@ -17,33 +17,35 @@ the picture above is its layout. Its tree met sign-off's clock check at the
 register and macro clock pins, but read up to 113.0 ps of clock slew at SS
 inside the tree, and its port registers spread over 67.6 ps.
 
-The flow on `main` has changed since then, without touching the RTL, the
-outline or the locked limits: both SDCs hold the clock slew to 60 ps at every
-pin and corner, the tree stage puts a root buffer at the `clk` pin and mends
-and balances the tree on global routes, every timing stage reads its wires
-before its constraints, and the hold patch times both modes. Its closing run,
-route trial 10 (commit `c7f35cc`, from an empty build folder), routed clean
-and met the clock slew in func at SS, TT and FF on the routed database, but stopped
-in the ECO's hold round with DRT-0222 on two clock buffers that the ECO had
-left without loads, so **release 1.2 is not made** and nothing after the ECO
-ran on the new tree. The fix is in `924709c`. The figures below name their
-run, and the run records of route trials 9 and 10 give the runs.
+The flow has changed since then, without touching the RTL, the outline or
+the locked limits: both SDCs hold the clock slew to 60 ps at every pin and
+corner, the tree stage puts a root buffer at the `clk` pin and mends and
+balances the tree on global routes, every timing stage reads its wires
+before its constraints, and the hold patch times both modes. Route trial 11,
+the closing run of `8ceeb09` from an empty build folder, ran to GDS and
+sign-off, and **sign-off failed** in its clock check on one port-register
+leaf: the ECO had moved 28 registers onto a BUFx4, which gave 66.6 ps of
+clock slew at TT and 44.8 ps of port skew against 44.4 ps. So **release 1.2
+is not made**. From `79817d6` the ECO moves no register, and from `9e08070`
+a port-register patch balances the leaves after the ECO on the routed wires;
+neither has run in a closing run yet. The figures below name their run, and
+the run records of route trials 9 and 11 give the runs.
 
-| target | specification | release 1.1 (route trial 9, final database) | `main`'s flow (route trial 10, routed database) | status |
+| target | specification | release 1.1 (route trial 9, final database) | route trial 11 (`8ceeb09`, final database) | status |
 |---|---|---|---|---|
 | ingress and egress rate, sustained workload | 100% | 100% and 100% (bench, `test=workload`, on the RTL); the final netlist passes every bench run in gate-level simulation | RTL unchanged | met |
 | latency, descriptor in to decision out | at most 8 cycles | 6 cycles (bench) | RTL unchanged | met |
-| core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | +7.36 ps at SS, +137.3 ps at TT, +201.1 ps at FF (sign-off) | -74.5 ps before the ECO (route trial 9: -89.7 ps); the ECO did not finish | met in 1.1 |
-| hold | WNS >= 0 | +2.85 ps at FF, +13.5 ps at TT, +23.8 ps at SS in func, and the same at FF and TT in shift (sign-off) | not reached | met in 1.1 |
-| routing | no overflow, no DRC | no global-route overflow, no router violation; sign-off's routing, DRC and LVS pass | no global-route overflow, detailed route clean | met in 1.1 |
-| data slew | 0.32 ns | sign-off's electrical check passes | not reached | met in 1.1 |
-| clock slew | 60 ps | register and macro clock pins 46.8 ps at TT (sign-off); inside the tree 103.2 ps at TT and 113.0 ps at SS (own report) | no pin of 15,615 over 60 ps: worst 45.1 ps at SS, 36.7 ps at TT, 35.7 ps at FF (own check) | open until a final database meets it |
-| port-register skew | within 30 ps | 67.6 ps at SS, 60.6 ps at FF (own check); sign-off's port skew 43.2 ps against its 44.4 ps | 42.3 ps at SS, 23.5 ps at FF (own check) | open |
-| SLVT share | at most 25% | 3.4% (own check) | 1.9% at global route | met in 1.1 |
+| core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | +7.36 ps at SS, +137.3 ps at TT, +201.1 ps at FF (sign-off) | +11.21 ps at SS, +136.9 ps at TT, +196.6 ps at FF (sign-off) | met in 1.1 |
+| hold | WNS >= 0 | +2.85 ps at FF, +13.5 ps at TT, +23.8 ps at SS in func, and the same at FF and TT in shift (sign-off) | +3.19 ps at FF in func, +3.02 ps at FF in shift (sign-off) | met in 1.1 |
+| routing | no overflow, no DRC | no global-route overflow, no router violation; sign-off's routing, DRC and LVS pass | the same | met in 1.1 |
+| data slew | 0.32 ns | sign-off's electrical check passes | sign-off's electrical check passes | met in 1.1 |
+| clock slew | 60 ps | register and macro clock pins 46.8 ps at TT (sign-off); inside the tree 103.2 ps at TT and 113.0 ps at SS (own report) | 66.6 ps at TT (sign-off fails, 17 pins); own check 89.4 ps at SS with 30 pins over, all on one leaf; every other pin within 56.3 ps at SS | open |
+| port-register skew | within 30 ps | 67.6 ps at SS, 60.6 ps at FF (own check); sign-off's port skew 43.2 ps against its 44.4 ps | 66.9 ps at SS, 38.1 ps at FF (own check); sign-off 44.8 ps against 44.4 ps (fails) | open |
+| SLVT share | at most 25% | 3.4% (own check) | 3.1% after the threshold-voltage stage | met in 1.1 |
 | clock-gated flip-flops | at least 80% | 94.6% (own check) | RTL unchanged | met |
-| static IR drop at 1.25 x peak power | 3% (19 mV) per rail | sign-off 1.95% (13.6 mV) at the workload's 124.9 mW; 17.05 mV on VDD and 16.90 mV on VSS at 1.25 times (own IR report) | not reached | met in 1.1 |
-| outline | 1.5:1 at 52%, at most 23,964 um2 | 189.648 x 126.360 um (23,963.9 um2), frozen at `f3454d0`; 59.9% after the ECO | same outline; 58% at global route | met |
-| cells | about 48,000 (ceiling 96,000); revised estimate 54,000 | 62,647 logic cells, 85,659 cells in all | 62,948 logic cells at global route | see the specification, section Size |
+| static IR drop at 1.25 x peak power | 3% (19 mV) per rail | sign-off 1.95% (13.6 mV) at the workload's 124.9 mW; 17.05 mV on VDD and 16.90 mV on VSS at 1.25 times (own IR report) | sign-off 1.96% (13.7 mV) at 125.9 mW | met in 1.1 |
+| outline | 1.5:1 at 52%, at most 23,964 um2 | 189.648 x 126.360 um (23,963.9 um2), frozen at `f3454d0`; 59.9% after the ECO | same outline; 60.0% | met |
+| cells | about 48,000 (ceiling 96,000); revised estimate 54,000 | 62,647 logic cells, 85,659 cells in all | 62,647 logic cells, 85,738 in all | see the specification, section Size |
 
 ## Status
 
@@ -62,23 +64,25 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 
 Open:
 
-- Release 1.2. Route trial 10 stopped in the ECO's hold round: the setup
-  round moved every register off two leaves of the tree, and the whole-block
-  detailed route stopped on their idle buffers. From `924709c` a register
-  move removes every clock buffer left without a load. Sign-off, the
-  threshold-voltage stages, the hold patch in the flow, the own checks on a
-  final database, clock power and the views have not run on the new tree.
-- Port-register spread: 42.3 ps at SS and 23.5 ps at FF on route trial 10's
-  routed database, against 30 ps (`signoff/pending`). The global-route stage
-  had left 21.5 ps; the detailed route moved the leaves further apart.
+- Release 1.2. Route trial 11 (`8ceeb09`) failed sign-off's clock check
+  on the one leaf that the ECO overloaded (clock slew 66.6 ps at TT, port
+  skew 44.8 ps against 44.4 ps). The ECO no longer moves registers
+  (`79817d6`) and the port-register patch follows it (`9e08070`). Both need
+  a closing run. Every other sign-off group passed on route trial 11.
+- Port-register spread: 66.9 ps at SS and 38.1 ps at FF on route trial 11's
+  final database, against 30 ps (`signoff/pending`). The port-register
+  patch, planned on its ECO database, predicts 25.6 ps at SS, and no
+  detailed route of the patch has run yet. The global-route stage still
+  delays nearly every leaf to the latest one (48 of 50 in route trial 11),
+  which raises the port registers' insertion delay by a step.
 - Tree stage weaknesses from its review and run: the leaves are balanced at
-  SS alone (review row T3), the global-route stage cloned the buffer at the
-  `clk` pin and then put a second one there, and the tree stage's hold
-  repair inserts 4,091 buffers (45 in route trial 9), for a reason not yet
-  traced.
+  SS alone (review row T3). The tree stage's hold repair inserts about 4,100
+  buffers, where route trial 9's stopped after 45 at -73 ps on scan-enable
+  pins and left the work to the ECO's hold round (4,692 there).
 - The hold patch judges a clock wire that its route changed by the clock
   arrivals (fail over 1.0 ps at FF or SS), not by the wire itself, because
-  the router rewrites pin access beside new buffers (review row H8).
+  the router rewrites pin access beside new buffers (review row H8). In
+  route trial 11 its route left all 2,354 clock nets unchanged.
 - Review row P5 (no macro check in the age array's row lookup) stays open.
 - One mutant survives: an inverted write clock on one leaf-table macro. The
   macro then writes half a cycle early with the same inputs, and no read of
@@ -130,10 +134,10 @@ is the project's sign-off. The ASAP7 platform is read where it is installed
 |---|---|
 | `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants beside the flow through placement (without timing weights, timing repair or the congestion estimate), the bump map against the committed one, the early sign-off of constraints and taps, and the floorplan check with its self-test (on a clean clone with an empty HOME, four threads: 13.5 minutes for `c7f35cc` beside route trial 10's first stages on 12 threads, 12.2 minutes for commit `ccf88f9` with the machine otherwise idle, 14.2 minutes for `84fb965` beside route trial 9's ECO hold round on 12 threads, and 17.9 minutes for `43c3dee` beside route trial 9's first stages on 12 threads and a detailed route on 8; 21.9 minutes for `04f096b`, before the congestion estimate left CI) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement (with the scan chains stitched again from it), placement repair |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree (root buffer at the `clk` pin, clock nets mended to 40 ps at SS and the port registers' leaves balanced, both on global routes), global route with repair and the same clock steps on its last route, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session; the hold round routes the whole block once for both), the threshold-voltage stages for the last setup and slew misses (LVT to SLVT) and hold misses (LVT to RVT) without new wires, the hold patch (buffers ahead of the last hold endpoints under 3 ps at FF in either mode, with only their nets routed; its check fails on any hold miss in func or shift, a setup or electrical miss, or a clock arrival moved over 1.0 ps), fill and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree (root buffer at the `clk` pin, clock nets mended to 40 ps at SS and the port registers' leaves balanced, both on global routes), global route with repair and the same clock steps on its last route, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session; the hold round routes the whole block once for both), the port-register patch (the leaves balanced again on the ECO's extracted wires by delay buffers and driver sizes, with only the changed nets routed), the threshold-voltage stages for the last setup and slew misses (LVT to SLVT) and hold misses (LVT to RVT) without new wires, the hold patch (buffers ahead of the last hold endpoints under 3 ps at FF in either mode, with only their nets routed; its check fails on any hold miss in func or shift, a setup or electrical miss, or a clock arrival moved over 1.0 ps), fill and GDS |
 | `make signoff` | every stage to GDS, the whole sign-off run, the own checks and the hand-off views with their checks, which run whatever sign-off's verdict (`SIGNOFF_ARGS=--record` records the figures); route trial 9 took 3 h 39 min on 12 threads from an empty folder to GDS and 3 h 54 min to the sign-off verdict |
 | `make views`, `make views-check` | the hand-off views from the final database into `build/flow/views` (GDS, LEF, Liberty late and early views and SPEF at SS, TT and FF, netlists, standalone SDCs, pin order, grid report) and their checks; `make views-check-selftest` shows each check failing on a bad input |
-| `make overview` | the layout picture at the top of this page, from the final database |
+| `make overview` | the layout picture at the top of this page, from the final database (give it the run's `THREADS`, or the stamps ask for the early stages again) |
 | `make own-checks` | the project's own checks; `make own-checks-selftest` shows each failing on a bad input, and runs `check-restitch`, the scan-restitching case |
 
 Make redoes a stage when the content of its scripts, constraints or input
