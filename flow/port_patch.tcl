@@ -248,7 +248,12 @@ utl::report "port registers on the ECO's wires at SS: $text"
 set spef $::env(PATCH_SPEF)
 set best [list $spread $::env(PATCH_IN) $spef $text $leaves]
 set base [file rootname $::env(PATCH_OUT)]
+# a round that stops (a router error, violations left, a failed step) is reported and ends the
+# stage: the best database so far, kept on disk, is handed on, and the own port-skew check and
+# sign-off judge it
+set failures {}
 for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $again)} {incr round} {
+ set code [catch {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -341,6 +346,13 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
   if {$spread < [lindex $best 0]} {
     set best [list $spread ${base}_round$round.odb $spef $text $leaves]
   }
+ } message]
+ if {$code == 3} break
+ if {$code == 1} {
+   lappend failures "round $round stopped: $message"
+   utl::warn FLW 5 "port-register patch: round $round stopped ($message); the best database so far is handed on"
+   break
+ }
 }
 
 lassign $best spread database spef text leaves
@@ -350,6 +362,9 @@ set file [open $reports/port_patch.txt w]
 puts $file "port registers at SS after the port-register patch: $text (limit $limit ps), from [file tail $database]"
 dict for {name entry} $leaves {
   puts $file [format "%-60s mean %.1f, %.1f to %.1f ps" $name {*}$entry]
+}
+foreach failure $failures {
+  puts $file "FAILED: $failure"
 }
 close $file
 utl::report "port-register patch: [file tail $database] handed on, $text"
