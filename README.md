@@ -86,7 +86,13 @@ Open:
 - Review row P5 (no macro check in the age array's row lookup) stays open.
 - One mutant survives: an inverted write clock on one leaf-table macro. The
   macro then writes half a cycle early with the same inputs, and no read of
-  the array can tell, so no zero-delay simulation shows it.
+  the array can tell, so no zero-delay simulation shows it at the ports. A
+  bench check bound to the two register-file models, which fails when a
+  macro's `wclk` or `rclk` rises away from a rising edge of `clk`, caught
+  it (mutant check on a side branch: 30 of 30 and 20 of 20 caught, all 14
+  bench runs passing), but sign-off's design check fails a bench that binds
+  into the design (`bench/inside`), so that check is not in the bench and
+  the survivor stays listed.
 
 Sign-off counts each register-file macro at 8.2 mW, the kit Liberty's pin
 energy (6.1 mW at 1.125 GHz) and the specification's 2.0 mW together, and
