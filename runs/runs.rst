@@ -289,6 +289,15 @@ utilization of the core.
      - 0 (global route)
      - 0 (router; ECO route; hold patch route)
      - 85,738 cells, 60.0%
+   * - route trial 12 (placement 18), ``make signoff``
+     - f3454d0 (flow of 9d7264a)
+     - ECO hold round's whole-block detailed route, ended by the session
+     - -27.5 (global route); -76.0 (extracted, before the ECO)
+     - -12,725 (extracted, before the ECO)
+     - -23.4 (extracted, before the ECO)
+     - 0 (global route)
+     - 0 (router)
+     - not recorded
 
 RTL freeze
 ----------
@@ -348,6 +357,9 @@ Records
 - Route trial 11: the closing run of ``8ceeb09``, whose sign-off failed on
   one port-register leaf that the ECO had overloaded, with the own checks and
   timing by stage
+- `route_trial_12.rst`: the closing run of ``9d7264a``, ended by the session
+  in the ECO's hold round, with the port-register groups on the extracted
+  wires of an ECO that moves no register
 - `stage_timing.rst`: each timing stage's set-up against sign-off's on route
   trial 9's final database, with the constraints read before and after the
   wires

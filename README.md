@@ -27,9 +27,12 @@ sign-off, and **sign-off failed** in its clock check on one port-register
 leaf: the ECO had moved 28 registers onto a BUFx4, which gave 66.6 ps of
 clock slew at TT and 44.8 ps of port skew against 44.4 ps. So **release 1.2
 is not made**. From `79817d6` the ECO moves no register, and from `9e08070`
-a port-register patch balances the leaves after the ECO on the routed wires;
-neither has run in a closing run yet. The figures below name their run, and
-the run records of route trials 9 and 11 give the runs.
+a port-register patch balances the leaves after the ECO on the routed wires.
+Route trial 12, the closing run of `9d7264a` with both, repeated route trial
+11 to the extracted timing before the ECO and moved no register in the ECO,
+but the session ended during the ECO's hold round, before the patch and
+sign-off. The figures below name their run, and the run records of route
+trials 9, 11 and 12 give the runs.
 
 | target | specification | release 1.1 (route trial 9, final database) | route trial 11 (`8ceeb09`, final database) | status |
 |---|---|---|---|---|
@@ -67,12 +70,18 @@ Open:
 - Release 1.2. Route trial 11 (`8ceeb09`) failed sign-off's clock check
   on the one leaf that the ECO overloaded (clock slew 66.6 ps at TT, port
   skew 44.8 ps against 44.4 ps). The ECO no longer moves registers
-  (`79817d6`) and the port-register patch follows it (`9e08070`). Both need
-  a closing run. Every other sign-off group passed on route trial 11.
+  (`79817d6`) and the port-register patch follows it (`9e08070`). Route
+  trial 12 (`9d7264a`) ran with both but ended with the session in the
+  ECO's hold round, after 5 h 9 min on 14 threads: its two whole-block
+  detailed routes each take over 1.5 hours, so a closing run with sign-off
+  and views needs a session of its own. Every other sign-off group passed
+  on route trial 11.
 - Port-register spread: 66.9 ps at SS and 38.1 ps at FF on route trial 11's
   final database, against 30 ps (`signoff/pending`). The port-register
   patch, planned on its ECO database, predicts 25.6 ps at SS, and no
-  detailed route of the patch has run yet. The global-route stage still
+  detailed route of the patch has run yet. On route trial 12's extracted
+  wires before the ECO, with no register moved, the groups span 384.9 to
+  421.3 ps (36.4 ps) at SS. The global-route stage still
   delays nearly every leaf to the latest one (48 of 50 in route trial 11),
   which raises the port registers' insertion delay by a step.
 - Tree stage weaknesses from its review and run: the leaves are balanced at
