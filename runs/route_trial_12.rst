@@ -48,6 +48,19 @@ wire, 899,435 vias):
 
    10th 3.   12th 1.   ...   31st 1.   32nd 0.
 
+The global route had no overflow (32.9% of the resources in use, M2 the
+fullest at 46.5%), and the worst setup path on the route stage's extracted
+wires was the one of route trial 11:
+
+::
+
+   Endpoint                                              Required  Actual   Slack
+   u_leaf_tables.leaf_table[0].forward_field3[3]/D        1206.61  1282.60  -75.99 (VIOLATED)
+
+The routed database held 79,803 standard cells at 58% utilization, 1.8% of
+them SLVT. Its layout, drawn by ``scripts/overview_image.py`` from a DEF
+written from the route stage's database, is below.
+
 The ECO's setup round resized 364 cells (324 of them to another flavour) and
 put in 2 buffers. Unlike route trial 11's, it moved no port register. It
 reports the groups of port registers on the extracted tree:
@@ -81,3 +94,5 @@ violation, and the ECO's whole-block route of the hold round had run over
 about 80,000 nets, and the hold round's is needed only because the hold
 buffers are spread over the block. A closing run needs a session of its
 own with the hour of sign-off and views after about 6 h of stages.
+
+.. image:: route_trial_12.png
