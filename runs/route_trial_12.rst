@@ -8,7 +8,7 @@ the first run with the ECO that moves no register (``79817d6``), the
 port-register patch (``9e08070``, with a failed round handing on the best
 database from ``9d7264a``) and the pin buffer that is only sized up
 (``fb5961a``). The session ended while the ECO's hold round was still in its
-whole-block detailed route, 5 h 9 min after the start, so the run reached
+whole-block detailed route, about 5 h 30 min after the start, so the run reached
 neither the patch nor sign-off. Release 1.2 was not made, and release 1.1
 stands.
 
@@ -89,8 +89,8 @@ Time
 
 The run is slower than route trial 11 (5 h 21 min in all on 12 threads)
 mainly in its detailed routes. The route stage's spent half its time on one
-violation, and the ECO's whole-block route of the hold round had run over
-1 h 35 min when the session ended. Both routes are whole-block routes of
+violation, and the ECO's whole-block route of the hold round had run for
+about 2 h, most of it on one thread, when the session ended. Both routes are whole-block routes of
 about 80,000 nets, and the hold round's is needed only because the hold
 buffers are spread over the block. A closing run needs a session of its
 own with the hour of sign-off and views after about 6 h of stages.

@@ -72,7 +72,7 @@ Open:
   skew 44.8 ps against 44.4 ps). The ECO no longer moves registers
   (`79817d6`) and the port-register patch follows it (`9e08070`). Route
   trial 12 (`9d7264a`) ran with both but ended with the session in the
-  ECO's hold round, after 5 h 9 min on 14 threads: its two whole-block
+  ECO's hold round, after about 5.5 hours on 14 threads: its two whole-block
   detailed routes each take over 1.5 hours, so a closing run with sign-off
   and views needs a session of its own. Every other sign-off group passed
   on route trial 11.
