@@ -148,15 +148,16 @@ $(FLOW_DIR)/route.odb: $(STAMP_DIR)/route
 eco: $(FLOW_DIR)/hold_patch.odb
 
 ECO_FILES := flow/eco.tcl flow/port_clocks.tcl flow/clock_repair.tcl flow/slew_split.tcl flow/setup.tcl constraints/leaf_lb_func.sdc
-# each round routes the whole block again (see flow/eco.tcl)
-ECO_REROUTE ?= 1
-export ECO_REROUTE
+# 0: the hold round routes only the nets that the ECO changed, and falls back to the whole-block
+# route (1) if that route stops or leaves violations or unrouted nets (see flow/eco.tcl). Route
+# trial 12's whole-block route of the hold round ran for over two hours on 14 threads.
+ECO_REROUTE ?= 0
 
 # the setup round leaves its nets unrouted, and the hold round routes the block once for both
 ECO_SETUP_ROUTE ?= 0
 
 $(STAMP_DIR)/eco_setup: $(ECO_FILES) $(FLOW_DIR)/route.odb FORCE
-	+@$(call stamp,THREADS ALLOW_DRC ECO_REROUTE ECO_SETUP_ROUTE)
+	+@$(call stamp,THREADS ALLOW_DRC ECO_SETUP_ROUTE)
 
 $(FLOW_DIR)/eco_setup.odb: $(STAMP_DIR)/eco_setup
 	ECO=setup CORNERS=slow ECO_ROUTE=$(ECO_SETUP_ROUTE) ECO_IN=$(FLOW_DIR)/route.odb ECO_OUT=$@ \
@@ -171,8 +172,12 @@ $(STAMP_DIR)/eco_hold: $(ECO_FILES) $(FLOW_DIR)/eco_setup.odb FORCE
 	+@$(call stamp,THREADS ALLOW_DRC ECO_REROUTE ECO_HOLD_MARGIN)
 
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco_hold
-	ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  $(call openroad,flow/eco.tcl,eco_hold)
+	( ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_REROUTE=$(ECO_REROUTE) $(call openroad,flow/eco.tcl,eco_hold) ) || { \
+	  test "$(ECO_REROUTE)" = 0 || exit 1; \
+	  echo "the hold round's incremental route failed (logs/eco_hold.log); the round runs again with the whole-block route"; \
+	  ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_REROUTE=1 $(call openroad,flow/eco.tcl,eco_hold_reroute); }
 
 # the port-register leaves, balanced again on the extracted wires of the ECO's whole-block route;
 # only the nets of the cells that it adds, takes out or resizes are routed again

@@ -6,9 +6,13 @@
 # ECO_ROUTE=0 ends a round there and writes the database with those nets unrouted, for the next
 # round to route: the setup round then costs no detailed route of its own, and the hold round
 # routes both rounds' changes at once. The hold round then reads no wires on the setup round's
-# nets, which makes its data paths look faster than they are. Its margin (ECO_HOLD_MARGIN) must
-# cover the clock arrivals that the whole-block route moves, since a route that keeps the clock
-# nets' wires failed (DRT-0206 after 198,035 violations in the first round).
+# nets, which makes its data paths look faster than they are.
+# ECO_REROUTE=0 routes only those nets and keeps every other wire, the clock nets' included;
+# ECO_REROUTE=1 takes every wire off and routes the whole block again. The make file runs the hold
+# round incrementally first and, if that route stops, leaves violations or leaves a net without
+# wires, runs the round again from its input with the whole-block route. The margin
+# (ECO_HOLD_MARGIN) covers the clock arrivals that a whole-block route moves; a whole-block route
+# that kept the clock nets' wires failed (DRT-0206 after 198,035 violations in the first round).
 source flow/setup.tcl
 set kind $::env(ECO)
 set input $::env(ECO_IN)
@@ -70,13 +74,27 @@ if {$kind eq "setup"} {
   }
 }
 
-# ECO_REROUTE=1 routes the whole block again after repair: the incremental detailed route of
-# route trial 6's ECO found the fresh global routes off the kept wires of every net (14,568
-# checkConnectivity breaks) and crashed.
+# the incremental detailed route of route trial 6's setup round found fresh global routes off the
+# kept wires of nets all over the block (14,568 checkConnectivity breaks) and crashed, while the
+# hold patch's incremental routes of route trials 9 and 11 ended clean; the make file's fallback to
+# the whole-block route covers a stop of this kind.
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
 set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 if {$route && !$reroute} {
   global_route -start_incremental
+  # the nets that an earlier round left without wires are made dirty for the incremental global
+  # route, by taking one pin off and putting it back: the router then routes them at the end of
+  # the round whatever routes it holds for them
+  set dirty 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+      incr dirty
+    }
+  }
+  utl::report "$dirty nets without wires marked for the incremental global route"
 }
 if {$kind eq "setup"} {
   # slew on the extracted wires first, while every net still has them: the resizer reads no SPEF
@@ -194,6 +212,21 @@ proc route_round {drc} {
 set route_iterations [expr {$reroute ? 30 : 20}]
 route_round $reports/eco_${kind}_drc.rpt
 check_placement -verbose
+# every net with two or more cell pins has wires after the route; in an incremental route a net
+# that got no global route would be left without them
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    if {$unrouted < 20} {
+      utl::report "net without wires after the route: [$net getName]"
+    }
+    incr unrouted
+  }
+}
+utl::report "$unrouted nets without wires after the route"
+if {$unrouted && !$reroute} {
+  error "the incremental route of the $kind round left $unrouted nets without wires"
+}
 set violations 0
 if {[file exists $reports/eco_${kind}_drc.rpt]} {
   set file [open $reports/eco_${kind}_drc.rpt]
