@@ -153,19 +153,20 @@ ECO_FILES := flow/eco.tcl flow/port_clocks.tcl flow/clock_repair.tcl flow/slew_s
 # trial 12's whole-block route of the hold round ran for over two hours on 14 threads.
 ECO_REROUTE ?= 0
 
-# the setup round leaves its nets unrouted, and the hold round routes the block once for both
+# the setup round leaves its nets unrouted, and the hold round routes them with its own; a setup
+# round that routes takes the whole block
 ECO_SETUP_ROUTE ?= 0
 
 $(STAMP_DIR)/eco_setup: $(ECO_FILES) $(FLOW_DIR)/route.odb FORCE
 	+@$(call stamp,THREADS ALLOW_DRC ECO_SETUP_ROUTE)
 
 $(FLOW_DIR)/eco_setup.odb: $(STAMP_DIR)/eco_setup
-	ECO=setup CORNERS=slow ECO_ROUTE=$(ECO_SETUP_ROUTE) ECO_IN=$(FLOW_DIR)/route.odb ECO_OUT=$@ \
+	ECO=setup CORNERS=slow ECO_ROUTE=$(ECO_SETUP_ROUTE) ECO_REROUTE=1 ECO_IN=$(FLOW_DIR)/route.odb ECO_OUT=$@ \
 	  $(call openroad,flow/eco.tcl,eco_setup)
 
-# the hold round's margin covers what the whole-block route after it changes: route trial 7's
-# route moved the clocks of two gated age rows 15.3 ps apart at FF, and a margin of 10 ps left
-# -3.35 ps
+# the hold round's margin covers what a whole-block route after it changes, for the fallback: route
+# trial 7's route moved the clocks of two gated age rows 15.3 ps apart at FF, and a margin of 10 ps
+# left -3.35 ps
 ECO_HOLD_MARGIN ?= 16
 
 $(STAMP_DIR)/eco_hold: $(ECO_FILES) $(FLOW_DIR)/eco_setup.odb FORCE
@@ -175,11 +176,11 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco_hold
 	( ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_REROUTE=$(ECO_REROUTE) $(call openroad,flow/eco.tcl,eco_hold) ) || { \
 	  test "$(ECO_REROUTE)" = 0 || exit 1; \
-	  echo "the hold round's incremental route failed (logs/eco_hold.log); the round runs again with the whole-block route"; \
+	  echo "the hold round's incremental route failed ($(LOG_DIR)/eco_hold.log); the round runs again with the whole-block route"; \
 	  ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_REROUTE=1 $(call openroad,flow/eco.tcl,eco_hold_reroute); }
 
-# the port-register leaves, balanced again on the extracted wires of the ECO's whole-block route;
+# the port-register leaves, balanced again on the extracted wires of the ECO's route;
 # only the nets of the cells that it adds, takes out or resizes are routed again
 $(STAMP_DIR)/port_patch: flow/port_patch.tcl flow/port_clocks.tcl flow/clock_repair.tcl flow/setup.tcl \
   constraints/leaf_lb_func.sdc $(FLOW_DIR)/eco.odb FORCE

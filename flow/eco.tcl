@@ -7,8 +7,8 @@
 # round to route: the setup round then costs no detailed route of its own, and the hold round
 # routes both rounds' changes at once. The hold round then reads no wires on the setup round's
 # nets, which makes its data paths look faster than they are.
-# ECO_REROUTE=0 routes only those nets and keeps every other wire, the clock nets' included;
-# ECO_REROUTE=1 takes every wire off and routes the whole block again. The make file runs the hold
+# ECO_REROUTE=0 routes only those nets and keeps the wires of the others, though the router may
+# rewire pin access beside new cells, on clock nets too; ECO_REROUTE=1 takes every wire off and routes the whole block again. The make file runs the hold
 # round incrementally first and, if that route stops, leaves violations or leaves a net without
 # wires, runs the round again from its input with the whole-block route. The margin
 # (ECO_HOLD_MARGIN) covers the clock arrivals that a whole-block route moves; a whole-block route
@@ -61,6 +61,29 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# pins of each net before repair
+# a buffer that repair removes leaves its loads on a net whose own cells may be unchanged, so the
+# nets to route again are found by their pins as well as by their cells
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc routed_net {net} {
+  expr {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
 # port-register clocks
 # the ECO leaves the tree alone and reports the groups: the port-register patch after it balances
 # the leaves on the wires of its route. Route trial 11's setup round moved 33 registers between
@@ -87,7 +110,7 @@ if {$route && !$reroute} {
   # the round whatever routes it holds for them
   set dirty 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    if {[routed_net $net] && [$net getWire] eq "NULL" && [llength [$net getITerms]]} {
       set iterm [lindex [$net getITerms] 0]
       $iterm disconnect
       $iterm connect $net
@@ -133,8 +156,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# nets of new, resized or moved cells lose their wires
+# nets of new, resized or moved cells, and nets whose pins changed, lose their wires
 set touched [dict create]
+set repinned 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+    incr repinned
+  }
+}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -166,7 +198,14 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-utl::report "ECO $kind: $changed cells new, resized or moved; [dict size $touched] nets to route again"
+set clock_touched 0
+dict for {name net} $touched {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_touched
+  }
+}
+utl::report "ECO $kind: $changed cells new, resized or moved; $repinned nets with other pins;\
+ [dict size $touched] nets to route again, $clock_touched of them clock nets"
 if {!$route} {
   write_db $output
   utl::report "ECO $kind: written without routing (ECO_ROUTE=0)"
@@ -179,9 +218,10 @@ if {$reroute} {
 }
 # the router can stop on a pin without an access point (DRT-1231), on a net that the round did
 # not touch. The nets of that pin's cell then lose their wires too and the route runs again, at
-# most four times; any other error, or a fifth stop, ends the round.
+# most four times; any other error, or a fifth stop, ends the round. An incremental route keeps
+# the clock nets' wires, so a stop on a cell with a clock pin ends it.
 proc route_round {drc} {
-  global block
+  global block reroute
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $drc -droute_end_iter $::route_iterations -verbose 1} message]
@@ -201,6 +241,12 @@ proc route_round {drc} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
+      if {!$reroute && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        error "detailed route of the ECO stopped on $name, which has a clock pin"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr count
@@ -210,13 +256,14 @@ proc route_round {drc} {
   }
 }
 set route_iterations [expr {$reroute ? 30 : 20}]
+file delete $reports/eco_${kind}_drc.rpt [file rootname $output]_drc.odb
 route_round $reports/eco_${kind}_drc.rpt
 check_placement -verbose
-# every net with two or more cell pins has wires after the route; in an incremental route a net
-# that got no global route would be left without them
+# every net with two or more pins has wires after the route; in an incremental route a net that
+# got no global route would be left without them
 set unrouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+  if {[routed_net $net] && [$net getWire] eq "NULL"} {
     if {$unrouted < 20} {
       utl::report "net without wires after the route: [$net getName]"
     }
@@ -235,7 +282,7 @@ if {[file exists $reports/eco_${kind}_drc.rpt]} {
 }
 if {$violations} {
   write_db [file rootname $output]_drc.odb
-  if {!([info exists ::env(ALLOW_DRC)] && $::env(ALLOW_DRC))} {
+  if {!$reroute || !([info exists ::env(ALLOW_DRC)] && $::env(ALLOW_DRC))} {
     error "$violations routing violations remain after the $kind round"
   }
   puts "warning: $violations routing violations remain; the trial goes on"
