@@ -926,3 +926,99 @@ and ran no detailed route.
      - low
      - Buffers go in before any comes out in a round.
      - planning run: no new name matches a removed one
+
+
+Review of the ECO's incremental hold route
+------------------------------------------
+
+From ``776b70a`` the ECO's hold round routes only the nets that the ECO
+changed and keeps every other wire, and the make file runs the round again
+with the whole-block route when that route stops, leaves violations or leaves
+a net without wires. The change was reviewed from ``flow/eco.tcl``, the make
+file's ECO rules, the two patch stages and the records of route trials 6, 11
+and 12, by a review with no part in writing it, before any run of the change.
+The review ran no tool. Rows I1 to I6 were fixed in ``fe0878a``, before the
+closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The setup round's ``repair_timing`` may remove a buffer. Its loads
+       then join a net whose cells are all unchanged, so that net kept its
+       old wire, which ends at the removed buffer's pin. The incremental
+       route skips a net that has wires, and the unrouted check passed. The
+       whole-block route had hidden this.
+     - high
+     - Each round records every net's pins before repair, and a net whose
+       pins changed loses its wires too.
+     - the round's log line of nets with other pins; sign-off's LVS and
+       routing checks of the closing run
+   * - I2
+     - A net from a port to one cell pin was neither marked for the
+       incremental global route nor counted as unrouted.
+     - medium
+     - Ports count as pins in both places.
+     - reading
+   * - I3
+     - On DRT-1231 the retry took the wires off every net of the cell, clock
+       nets included, which moves clock arrivals after the hold repair.
+     - medium
+     - An incremental route stops on a cell with a clock pin (the make file
+       then routes the whole block), and strips signal nets only otherwise.
+       The router can still rewire pin access beside new cells on a kept
+       clock net, which is not compared here. The port-register patch and
+       the hold patch time the clocks after this round.
+     - hold patch arrival checks and sign-off's clock check of the closing
+       run
+   * - I4
+     - With ``ALLOW_DRC=1`` an incremental route with violations was written
+       as the round's result, with no fallback.
+     - low
+     - Violations always fail an incremental route.
+     - reading
+   * - I5
+     - With ``ECO_SETUP_ROUTE=1`` the setup round would route incrementally
+       without a fallback, the case that crashed in route trial 6.
+     - low
+     - The setup round always takes the whole-block route when it routes.
+     - reading
+   * - I6
+     - The round's violation report and its ``_drc`` database from an
+       earlier attempt were not deleted before the route, and the
+       fallback's message named the log without its folder.
+     - low
+     - Both are deleted before the route, and the message gives the log's
+       path.
+     - reading
+   * - I7
+     - Taking a pin off its net and putting it back (to mark the nets that
+       the setup round left unrouted) reaches the global router, OpenSTA and
+       the resizer. A cell set ``dont_touch`` would stop it.
+     - low
+     - Not changed. Those nets have no extracted wires, the constraints
+       name ports only, and no cell is ``dont_touch`` in the hold round.
+     - reading
+   * - I8
+     - The hold margin of 16 ps was set for a whole-block route, which
+       moved two gated rows' clocks 15.3 ps apart (route trial 7). An
+       incremental route moves the clocks far less.
+     - low
+     - Not changed, because the fallback uses the same margin. A smaller
+       margin for the incremental route can be derived from the closing
+       run's hold figures.
+     - closing run record
+   * - I9
+     - If the incremental global route does not count the kept wires, the
+       route of some 12,000 changed nets may meet crowding that it did not
+       plan for, and a late failure plus the two-hour fallback would not fit
+       in one session.
+     - medium
+     - Not changed. The attempt is bounded by 20 routing iterations.
+     - closing run record
