@@ -57,7 +57,7 @@ full size, testbench (14 runs, all passing), coverage (100% of lines, 99.7%
 of branches), mutants (96.7% of all and 100% of control mutants caught),
 constraints of both modes, the flow from synthesis to GDS, and release 1.1
 with `make signoff` from an empty build folder, its sign-off, hand-off views
-and own checks. CI passes within 20 minutes (13.5 minutes for `c7f35cc`).
+and own checks. CI passes within 20 minutes (11.5 minutes for `71a7009`).
 
 RTL freeze: the RTL is frozen at `f3454d0`. The outline that the
 specification's utilization gives from its scan netlist (8,944.8 um2 of
@@ -147,7 +147,7 @@ is the project's sign-off. The ASAP7 platform is read where it is installed
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants beside the flow through placement (without timing weights, timing repair or the congestion estimate), the bump map against the committed one, the early sign-off of constraints and taps, and the floorplan check with its self-test (on a clean clone with an empty HOME, four threads: 13.5 minutes for `c7f35cc` beside route trial 10's first stages on 12 threads, 12.2 minutes for commit `ccf88f9` with the machine otherwise idle, 14.2 minutes for `84fb965` beside route trial 9's ECO hold round on 12 threads, and 17.9 minutes for `43c3dee` beside route trial 9's first stages on 12 threads and a detailed route on 8; 21.9 minutes for `04f096b`, before the congestion estimate left CI) |
+| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants beside the flow through placement (without timing weights, timing repair or the congestion estimate), the bump map against the committed one, the early sign-off of constraints and taps, and the floorplan check with its self-test (on a clean clone with an empty HOME, four threads: 11.5 minutes for `71a7009` beside the closing run of `fe0878a` in its placement stages on 12 threads, 13.5 minutes for `c7f35cc` beside route trial 10's first stages on 12 threads, 12.2 minutes for commit `ccf88f9` with the machine otherwise idle, 14.2 minutes for `84fb965` beside route trial 9's ECO hold round on 12 threads, and 17.9 minutes for `43c3dee` beside route trial 9's first stages on 12 threads and a detailed route on 8; 21.9 minutes for `04f096b`, before the congestion estimate left CI) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement (with the scan chains stitched again from it), placement repair |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree (root buffer at the `clk` pin, clock nets mended to 40 ps at SS and the port registers' leaves balanced, both on global routes), global route with repair and the same clock steps on its last route, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session; the hold round routes the whole block once for both), the port-register patch (the leaves balanced again on the ECO's extracted wires by delay buffers and driver sizes, with only the changed nets routed), the threshold-voltage stages for the last setup and slew misses (LVT to SLVT) and hold misses (LVT to RVT) without new wires, the hold patch (buffers ahead of the last hold endpoints under 3 ps at FF in either mode, with only their nets routed; its check fails on any hold miss in func or shift, a setup or electrical miss, or a clock arrival moved over 1.0 ps), fill and GDS |
 | `make signoff` | every stage to GDS, the whole sign-off run, the own checks and the hand-off views with their checks, which run whatever sign-off's verdict (`SIGNOFF_ARGS=--record` records the figures); route trial 9 took 3 h 39 min on 12 threads from an empty folder to GDS and 3 h 54 min to the sign-off verdict |
