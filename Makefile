@@ -148,10 +148,12 @@ $(FLOW_DIR)/route.odb: $(STAMP_DIR)/route
 eco: $(FLOW_DIR)/hold_patch.odb
 
 ECO_FILES := flow/eco.tcl flow/port_clocks.tcl flow/clock_repair.tcl flow/slew_split.tcl flow/setup.tcl constraints/leaf_lb_func.sdc
-# 0: the hold round routes only the nets that the ECO changed, and falls back to the whole-block
-# route (1) if that route stops or leaves violations or unrouted nets (see flow/eco.tcl). Route
-# trial 12's whole-block route of the hold round ran for over two hours on 14 threads.
-ECO_REROUTE ?= 0
+# 1: the hold round routes the whole block again. With 0 it routes only the nets that the ECO
+# changed and falls back to the whole-block route if that route stops or leaves violations or
+# unrouted nets (see flow/eco.tcl). Route trial 13's incremental route of 11,414 nets crashed
+# after 12,760 checkConnectivity breaks, as route trial 6's had, and cost 18 minutes before the
+# fallback.
+ECO_REROUTE ?= 1
 
 # the setup round leaves its nets unrouted, and the hold round routes them with its own; a setup
 # round that routes takes the whole block
