@@ -4,7 +4,7 @@
 # in front of it, and only the nets of the new buffers are routed. The detailed route still
 # passes over the whole block twice and can rewire the pin access of clock nets beside the new
 # buffers, so every clock net's wire and every clock pin's arrival in func at FF and SS are recorded
-# before it, and the checks fail on a clock pin that moved.
+# before it, and the checks fail on a clock net whose wire changed.
 # HOLD_PATCH_STEP=find lists the endpoints of one mode at the fast corner; HOLD_PATCH_STEP=insert,
 # at the slow corner in func, buffers those of every list whose setup allows it, routes and
 # extracts; HOLD_PATCH_STEP=check times one mode at the corner that it loads.
@@ -81,9 +81,8 @@ proc clock_digests {names} {
   return $digests
 }
 
-# the recorded nets, and any clock net of this database, must match the record. A changed wire is
-# returned rather than failed, because the router rewrites the pin access of clock nets beside new
-# buffers, and the clock arrivals decide whether it matters.
+# the recorded nets, and any clock net of this database, must match the record. Lost, unrouted and
+# new nets stop here; the nets whose wires changed are returned, and the check fails on them.
 proc compare_clock_wires {record} {
   if {![file exists $record]} {
     error "no record of the clock wires: $record"
@@ -203,8 +202,10 @@ set group_buffer_cell BUFx4f_ASAP7_75t_R
 # loads behind one buffer at most
 set group_loads 8
 
-# a clock wire changed by the route passes only if no clock pin moved more than this in func at FF
-# or SS
+# clock pins that moved more than this in func at FF or SS are listed
+# With every clock wire unchanged, the new wires beside them still change their coupling: route
+# trial 13's patch moved 31 clock pins by 1.0 to 1.48 ps at SS. Hold and setup at every corner are
+# timed on the new wires, so the arrivals are reported, not judged.
 set clock_arrival_limit 1.0
 
 # the check fails on a hold miss at any corner, a setup miss at SS, a broken slew, capacitance
@@ -237,6 +238,9 @@ if {$step eq "check"} {
     lassign $wires count changed
     utl::report "clock wires: [llength $changed] of $count nets differ from the record\
       ([expr {[llength $changed] ? [join $changed {, }] : {none}}])"
+    if {[llength $changed]} {
+      lappend misses "[llength $changed] clock nets rewired: [join [lrange $changed 0 19] {, }]"
+    }
   }
 
   # arrivals in func at FF and SS only
@@ -251,7 +255,7 @@ if {$step eq "check"} {
       utl::report [format "clock arrivals at %s: largest change %.2f ps at %s over %d pins" \
         $corner $largest $largest_pin $count]
       if {[llength $moved]} {
-        lappend misses "[llength $moved] clock pins moved over $clock_arrival_limit ps:\
+        utl::report "[llength $moved] clock pins moved over $clock_arrival_limit ps:\
           [join [lrange $moved 0 19] {, }]"
       }
     }
@@ -350,7 +354,56 @@ foreach list $::env(HOLD_PATCH_LIST) {
   }
   close $file
 }
-if {![dict size $groups]} {
+# nets whose slew at a load passes the split limit at SS
+# the ECO's setup round splits slow nets on the wires of the route before the hold round, whose
+# whole-block route then lays them again: route trial 13 left net13029 (a BUFx5 to 73 scan-enable
+# pins) at 334.6 ps against the 320 ps limit. Such a net's loads are cut along its longer side
+# into groups, each behind a buffer at its centre, as in the setup round.
+set slew_split_limit 300.0
+set slew_split_loads 40
+set slew_split_cell BUFx6f_ASAP7_75t_R
+set group_nets [dict keys $groups]
+set slow_nets [dict create]
+foreach net [get_nets -hierarchical *] {
+  set name [get_full_name $net]
+  set loads {}
+  set worst 0.0
+  set driven 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      incr driven
+      continue
+    }
+    if {[get_property $pin is_clock]} {
+      set loads {}
+      break
+    }
+    lappend loads $pin
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  if {$worst <= $slew_split_limit || [llength $loads] < 2 || $driven != 1} continue
+  if {[llength [get_ports -quiet -of_objects $net]]} {
+    utl::warn FLW 4 "net $name reaches a port and is not split ([format %.1f $worst] ps)"
+    continue
+  }
+  if {$name in $group_nets} {
+    utl::warn FLW 4 "net $name drives hold endpoints and is not split ([format %.1f $worst] ps)"
+    continue
+  }
+  set short 0
+  foreach pin $loads {
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup ne "" && $setup < $setup_margin + $buffer_delay_slow} {
+      incr short
+    }
+  }
+  if {$short} {
+    utl::warn FLW 4 "net $name is not split: $short of its loads lack setup for a buffer ([format %.1f $worst] ps)"
+    continue
+  }
+  dict set slow_nets $name [list $loads $worst]
+}
+if {![dict size $groups] && ![dict size $slow_nets]} {
   utl::report "hold patch: no endpoint to buffer"
   write_db $::env(PATCH_OUT)
   file copy -force $::env(PATCH_SPEF) $::env(PATCH_SPEF_OUT)
@@ -358,6 +411,36 @@ if {![dict size $groups]} {
 }
 set_routing_resources
 global_route -start_incremental
+
+# slow nets
+set split 0
+dict for {name entry} $slow_nets {
+  lassign $entry loads worst
+  set places {}
+  foreach pin $loads {
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+    set box [$iterm getBBox]
+    lappend places [list $pin [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  }
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set places [lsort -real -index $axis $places]
+  set parts [expr {max(2, int(ceil([llength $places] / double($slew_split_loads))))}]
+  set size [expr {int(ceil([llength $places] / double($parts)))}]
+  for {set first 0} {$first < [llength $places]} {incr first $size} {
+    set part [lrange $places $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap place $part {lindex $place 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $part {lindex $place 2}]] / [llength $part]}]
+    set buffer [format "hold_patch_slew_%d" $split]
+    insert_buffer -buffer_cell $slew_split_cell -load_pins [lmap place $part {lindex $place 0}] \
+      -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+    incr split
+  }
+  utl::report [format "hold patch: %s split into %d groups (%d loads, %.1f ps)" $name $parts \
+    [llength $loads] $worst]
+}
 
 # buffers
 set inserted 0
@@ -415,7 +498,7 @@ dict for {net group} $groups {
   incr patched [llength $names]
 }
 utl::report "hold patch: [dict size $groups] nets, $inserted buffers ahead of $patched endpoints, $kept kept for setup"
-if {!$inserted} {
+if {!$inserted && !$split} {
   global_route -end_incremental
   write_db $::env(PATCH_OUT)
   file copy -force $::env(PATCH_SPEF) $::env(PATCH_SPEF_OUT)
@@ -503,7 +586,7 @@ if {$violations} {
 }
 
 # clock wires after the route
-# the checks judge a changed wire by its clock arrivals at FF and SS
+# a changed clock wire fails the checks
 set changed {}
 dict for {name digest} [clock_digests $clock_names] {
   if {[dict get $clock_before $name] ne $digest} {

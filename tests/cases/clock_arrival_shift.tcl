@@ -1,4 +1,4 @@
-# one clock pin of the hold patch's arrival record moves by 2 ps, which the check must fail on
+# one clock pin of the hold patch's arrival record moves by 2 ps, which the check in func at that corner lists among the moved pins
 set shift 2.0
 set file [open $::env(CHECK_ARRIVALS)]
 set lines [split [string trim [read $file]] "\n"]

@@ -1,4 +1,4 @@
-# one clock net gets an extra wire stub, which the hold patch check must report as a changed wire
+# one clock net gets an extra wire stub, which the hold patch check must fail on as a rewired clock net
 read_db $::env(CHECK_ODB)
 set net [[ord::get_db_block] findNet $::env(CHECK_CLOCK_NET)]
 if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
