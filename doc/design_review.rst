@@ -665,7 +665,28 @@ was run for the review.
        at FF and 0.88 ps at SS (``request_write/CLK``).
      - the stage on route trial 9's database, with all six checks passing;
        the check in func at FF fails when one pin of its arrival record is
-       moved by 2 ps (``tests/cases/clock_arrival_shift.tcl``)
+       moved by 2 ps (``tests/cases/clock_arrival_shift.tcl``). From
+       ``dacdac7`` the literal rule is held: a clock net whose wire changed
+       fails every check, and arrivals are reported only. In route trial 13
+       the arrival rule had failed with no clock wire changed (coupling to
+       the new wires moved 31 pins by up to 1.48 ps at SS), and the literal
+       rule then failed on two rewired leaf nets (6.31 ps at SS). With a
+       1 um stub on ``axi_clk`` (``tests/cases/clock_wire_stub.tcl``) on
+       route trial 13's database after the threshold-voltage stages, the
+       check in func at FF failed with "1 clock nets rewired: axi_clk",
+       beside that database's known hold miss of -3.42 ps
+   * - H10
+     - The ECO's hold round routes the whole block after the setup round's
+       slew split, and nothing after it splits a net. Route trial 13 left
+       ``net13029`` (a BUFx5 to 73 scan-enable pins) at 334.6 ps against
+       320 ps at SS, and the hold patch's electrical check failed.
+     - high
+     - From ``dacdac7`` the hold patch splits nets over 300 ps at a load at
+       SS into groups behind buffers. In route trial 13 the route of those
+       buffers rewired two clock leaf nets among the age bits, and the
+       checks failed. The split is to move into the port-register patch,
+       whose route already changes clock nets and is timed after it. Open.
+     - route trial 13 record
    * - H9
      - The stage did not insist on one corner, kept an old router report
        and did not check parasitic annotation. Its stamp does not name the
@@ -1021,4 +1042,9 @@ closing run.
        in one session.
      - medium
      - Not changed. The attempt is bounded by 20 routing iterations.
-     - closing run record
+       In route trial 13 the incremental detailed route of 11,414 nets
+       crashed after 12,760 checkConnectivity breaks, as route trial 6's
+       had, and the fallback's whole-block route ended clean in 44 minutes.
+       From ``3e94493`` the whole-block route is the default again. The
+       cause is not known. Open.
+     - route trial 13 record

@@ -298,6 +298,15 @@ utilization of the core.
      - 0 (global route)
      - 0 (router)
      - not recorded
+   * - route trial 13 (placement 18), ``make signoff``
+     - f3454d0 (flow of fe0878a, hold patch again from dacdac7)
+     - hold patch checks, failed (slew, then two rewired clock nets)
+     - -27.5 (global route); -76.0 (extracted, before the ECO); +1.35 (hold patch check, SS)
+     - -12,725 (extracted, before the ECO)
+     - +0.60 (hold patch check, FF)
+     - 0 (global route)
+     - 0 (router; ECO whole-block route; port patch route; hold patch route)
+     - 79,803 cells, 58% (routed, before the ECO)
 
 RTL freeze
 ----------
@@ -360,6 +369,10 @@ Records
 - `route_trial_12.rst`: the closing run of ``9d7264a``, ended by the session
   in the ECO's hold round, with the port-register groups on the extracted
   wires of an ECO that moves no register
+- `route_trial_13.rst`: the closing run of ``fe0878a``, with the crash of the
+  ECO's incremental hold route, the port-register patch's first routed round
+  (24.3 ps at SS, sign-off's clock group passing on its database) and the
+  hold patch's failed checks
 - `stage_timing.rst`: each timing stage's set-up against sign-off's on route
   trial 9's final database, with the constraints read before and after the
   wires

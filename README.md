@@ -31,8 +31,17 @@ a port-register patch balances the leaves after the ECO on the routed wires.
 Route trial 12, the closing run of `9d7264a` with both, repeated route trial
 11 to the extracted timing before the ECO and moved no register in the ECO,
 but the session ended during the ECO's hold round, before the patch and
-sign-off. The figures below name their run, and the run records of route
-trials 9, 11 and 12 give the runs.
+sign-off. Route trial 13, the closing run of `fe0878a`, reached the hold
+patch in 3.5 hours. On its database after the port-register patch and the
+threshold-voltage stages the port registers spread 24.3 ps at SS and
+15.8 ps at FF, every clock-network pin is within 56.8 ps at SS (own checks),
+and sign-off's clock group passes all 13 items there (port skew 40.0 ps
+against 44.4 ps). The hold patch's checks failed, first on a scan-enable net
+at 334.6 ps of slew and on clock arrivals moved by coupling, and then, with
+the slew split and the literal clock-wire rule of `dacdac7`, on two clock
+nets that the split's route rewired, so no final database and no sign-off
+verdict came of it. The figures below name their run, and the run records
+of route trials 9, 11, 12 and 13 give the runs.
 
 | target | specification | release 1.1 (route trial 9, final database) | route trial 11 (`8ceeb09`, final database) | status |
 |---|---|---|---|---|
@@ -42,8 +51,8 @@ trials 9, 11 and 12 give the runs.
 | hold | WNS >= 0 | +2.85 ps at FF, +13.5 ps at TT, +23.8 ps at SS in func, and the same at FF and TT in shift (sign-off) | +3.19 ps at FF in func, +3.02 ps at FF in shift (sign-off) | met in 1.1 |
 | routing | no overflow, no DRC | no global-route overflow, no router violation; sign-off's routing, DRC and LVS pass | the same | met in 1.1 |
 | data slew | 0.32 ns | sign-off's electrical check passes | sign-off's electrical check passes | met in 1.1 |
-| clock slew | 60 ps | register and macro clock pins 46.8 ps at TT (sign-off); inside the tree 103.2 ps at TT and 113.0 ps at SS (own report) | 66.6 ps at TT (sign-off fails, 17 pins); own check 89.4 ps at SS with 30 pins over, all on one leaf; every other pin within 56.3 ps at SS | open |
-| port-register skew | within 30 ps | 67.6 ps at SS, 60.6 ps at FF (own check); sign-off's port skew 43.2 ps against its 44.4 ps | 66.9 ps at SS, 38.1 ps at FF (own check); sign-off 44.8 ps against 44.4 ps (fails) | open |
+| clock slew | 60 ps | register and macro clock pins 46.8 ps at TT (sign-off); inside the tree 103.2 ps at TT and 113.0 ps at SS (own report) | 66.6 ps at TT (sign-off fails, 17 pins); own check 89.4 ps at SS with 30 pins over, all on one leaf; every other pin within 56.3 ps at SS | open; route trial 13 before its hold patch: 56.8 ps at SS, 52.0 ps at TT (own check), 46.5 ps at TT (sign-off's clock group) |
+| port-register skew | within 30 ps | 67.6 ps at SS, 60.6 ps at FF (own check); sign-off's port skew 43.2 ps against its 44.4 ps | 66.9 ps at SS, 38.1 ps at FF (own check); sign-off 44.8 ps against 44.4 ps (fails) | open; route trial 13 before its hold patch: 24.3 ps at SS, 15.8 ps at FF (own check), sign-off 40.0 ps against 44.4 ps |
 | SLVT share | at most 25% | 3.4% (own check) | 3.1% after the threshold-voltage stage | met in 1.1 |
 | clock-gated flip-flops | at least 80% | 94.6% (own check) | RTL unchanged | met |
 | static IR drop at 1.25 x peak power | 3% (19 mV) per rail | sign-off 1.95% (13.6 mV) at the workload's 124.9 mW; 17.05 mV on VDD and 16.90 mV on VSS at 1.25 times (own IR report) | sign-off 1.96% (13.7 mV) at 125.9 mW | met in 1.1 |
@@ -68,30 +77,39 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 Open:
 
 - Release 1.2. Route trial 11 (`8ceeb09`) failed sign-off's clock check
-  on the one leaf that the ECO overloaded (clock slew 66.6 ps at TT, port
-  skew 44.8 ps against 44.4 ps). The ECO no longer moves registers
-  (`79817d6`) and the port-register patch follows it (`9e08070`). Route
-  trial 12 (`9d7264a`) ran with both but ended with the session in the
-  ECO's hold round, after about 5.5 hours on 14 threads: its two whole-block
-  detailed routes each take over 1.5 hours, so a closing run with sign-off
-  and views needs a session of its own. Every other sign-off group passed
-  on route trial 11.
-- Port-register spread: 66.9 ps at SS and 38.1 ps at FF on route trial 11's
-  final database, against 30 ps (`signoff/pending`). The port-register
-  patch, planned on its ECO database, predicts 25.6 ps at SS, and no
-  detailed route of the patch has run yet. On route trial 12's extracted
-  wires before the ECO, with no register moved, the groups span 384.9 to
-  421.3 ps (36.4 ps) at SS. The global-route stage still
-  delays nearly every leaf to the latest one (48 of 50 in route trial 11),
-  which raises the port registers' insertion delay by a step.
+  on the one leaf that the ECO overloaded. Route trial 13 (`fe0878a`), with
+  the ECO that moves no register and the port-register patch, met both
+  clock targets before its hold patch (above), but the hold patch failed
+  its checks, so no closing run has yet given a final database of this
+  flow. On this machine a closing run reached the hold patch in 3.5 hours
+  (route trial 13), so one with sign-off and views fits in a session when
+  it starts first.
+- The hold patch (review row H10). The ECO's hold round routes the whole
+  block and can leave a net over the 320 ps slew limit (route trial 13: a
+  BUFx5 to 73 scan-enable pins, 334.6 ps at SS). From `dacdac7` the hold
+  patch splits such nets, but the route of those buffers rewired two clock
+  leaf nets among the age bits (6.31 ps at SS), which its check fails on.
+  The split is to move into the port-register patch, whose route already
+  changes clock nets and is timed after it. Not yet tried.
+- Setup margin: +1.35 ps at SS in route trial 13's hold patch check, against
+  release 1.1's +7.36 ps at sign-off. One endpoint stays under the
+  threshold-voltage stage's 10 ps margin with no cell left to swap.
+- The ECO's hold round routes the whole block (44 minutes in route trial
+  13): its incremental route crashed after 12,760 checkConnectivity breaks,
+  as route trial 6's had, and the make file's fallback took over (review
+  row I9, cause not known).
+- Port-register spread and clock slew stay listed in `signoff/pending`
+  until a final database meets them. The global-route stage still delays
+  nearly every leaf to the latest one (48 of 50), which raises the port
+  registers' insertion delay by a step.
 - Tree stage weaknesses from its review and run: the leaves are balanced at
   SS alone (review row T3). The tree stage's hold repair inserts about 4,100
   buffers, where route trial 9's stopped after 45 at -73 ps on scan-enable
   pins and left the work to the ECO's hold round (4,692 there).
-- The hold patch judges a clock wire that its route changed by the clock
-  arrivals (fail over 1.0 ps at FF or SS), not by the wire itself, because
-  the router rewrites pin access beside new buffers (review row H8). In
-  route trial 11 its route left all 2,354 clock nets unchanged.
+- From `dacdac7` the hold patch fails on any clock net whose wire its route
+  changed (review row H8), and reports clock arrivals only. In route trial
+  11 its route left all 2,354 clock nets unchanged; in route trial 9 it
+  rewired two by pin access (0.52 ps at FF), which now fails.
 - Review row P5 (no macro check in the age array's row lookup) stays open.
 - One mutant survives: an inverted write clock on one leaf-table macro. The
   macro then writes half a cycle early with the same inputs, and no read of
@@ -149,7 +167,7 @@ is the project's sign-off. The ASAP7 platform is read where it is installed
 |---|---|
 | `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants beside the flow through placement (without timing weights, timing repair or the congestion estimate), the bump map against the committed one, the early sign-off of constraints and taps, and the floorplan check with its self-test (on a clean clone with an empty HOME, four threads: 11.5 minutes for `71a7009` beside the closing run of `fe0878a` in its placement stages on 12 threads, 13.5 minutes for `c7f35cc` beside route trial 10's first stages on 12 threads, 12.2 minutes for commit `ccf88f9` with the machine otherwise idle, 14.2 minutes for `84fb965` beside route trial 9's ECO hold round on 12 threads, and 17.9 minutes for `43c3dee` beside route trial 9's first stages on 12 threads and a detailed route on 8; 21.9 minutes for `04f096b`, before the congestion estimate left CI) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement (with the scan chains stitched again from it), placement repair |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree (root buffer at the `clk` pin, clock nets mended to 40 ps at SS and the port registers' leaves balanced, both on global routes), global route with repair and the same clock steps on its last route, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session; the hold round routes the whole block once for both), the port-register patch (the leaves balanced again on the ECO's extracted wires by delay buffers and driver sizes, with only the changed nets routed), the threshold-voltage stages for the last setup and slew misses (LVT to SLVT) and hold misses (LVT to RVT) without new wires, the hold patch (buffers ahead of the last hold endpoints under 3 ps at FF in either mode, with only their nets routed; its check fails on any hold miss in func or shift, a setup or electrical miss, or a clock arrival moved over 1.0 ps), fill and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree (root buffer at the `clk` pin, clock nets mended to 40 ps at SS and the port registers' leaves balanced, both on global routes), global route with repair and the same clock steps on its last route, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session; the hold round routes the whole block once for both), the port-register patch (the leaves balanced again on the ECO's extracted wires by delay buffers and driver sizes, with only the changed nets routed), the threshold-voltage stages for the last setup and slew misses (LVT to SLVT) and hold misses (LVT to RVT) without new wires, the hold patch (buffers ahead of the last hold endpoints under 3 ps at FF in either mode, with only their nets routed; and nets over 300 ps of slew at SS split behind buffers; its check fails on any hold miss in func or shift, a setup or electrical miss, or a clock net whose wire changed), fill and GDS |
 | `make signoff` | every stage to GDS, the whole sign-off run, the own checks and the hand-off views with their checks, which run whatever sign-off's verdict (`SIGNOFF_ARGS=--record` records the figures); route trial 9 took 3 h 39 min on 12 threads from an empty folder to GDS and 3 h 54 min to the sign-off verdict |
 | `make views`, `make views-check` | the hand-off views from the final database into `build/flow/views` (GDS, LEF, Liberty late and early views and SPEF at SS, TT and FF, netlists, standalone SDCs, pin order, grid report) and their checks; `make views-check-selftest` shows each check failing on a bad input |
 | `make overview` | the layout picture at the top of this page, from the final database (give it the run's `THREADS`, or the stamps ask for the early stages again) |
