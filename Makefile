@@ -182,14 +182,24 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco_hold
 	  ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_REROUTE=1 $(call openroad,flow/eco.tcl,eco_hold_reroute); }
 
-# the port-register leaves, balanced again on the extracted wires of the ECO's route;
+# nets that the hold round's route left over the slew limit at SS (or near it, behind a driver that
+# can't change flavour), split behind buffers, with only the new nets routed
+$(STAMP_DIR)/slew_patch: flow/slew_patch.tcl flow/clock_wires.tcl flow/setup.tcl constraints/leaf_lb_func.sdc \
+  $(FLOW_DIR)/eco.odb FORCE
+	+@$(call stamp,THREADS)
+
+$(FLOW_DIR)/slew_patch.odb: $(STAMP_DIR)/slew_patch
+	CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco.odb PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef PATCH_OUT=$@ \
+	  PATCH_SPEF_OUT=$(FLOW_DIR)/slew_patch.spef $(call openroad,flow/slew_patch.tcl,slew_patch)
+
+# the port-register leaves, balanced again on the extracted wires of the slew patch;
 # only the nets of the cells that it adds, takes out or resizes are routed again
 $(STAMP_DIR)/port_patch: flow/port_patch.tcl flow/port_clocks.tcl flow/clock_repair.tcl flow/setup.tcl \
-  constraints/leaf_lb_func.sdc $(FLOW_DIR)/eco.odb FORCE
+  constraints/leaf_lb_func.sdc $(FLOW_DIR)/slew_patch.odb FORCE
 	+@$(call stamp,THREADS)
 
 $(FLOW_DIR)/port_patch.odb: $(STAMP_DIR)/port_patch
-	CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco.odb PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef PATCH_OUT=$@ \
+	CORNERS=slow PATCH_IN=$(FLOW_DIR)/slew_patch.odb PATCH_SPEF=$(FLOW_DIR)/slew_patch.spef PATCH_OUT=$@ \
 	  PATCH_SPEF_OUT=$(FLOW_DIR)/port_patch.spef $(call openroad,flow/port_patch.tcl,port_patch)
 
 # the last setup and slew misses, mended by threshold voltage on the routed wires (no new route)
@@ -218,7 +228,7 @@ $(FLOW_DIR)/eco_vt_hold.odb: $(STAMP_DIR)/eco_vt_hold
 # only the new nets are routed: the fast corner lists the endpoints under 3 ps in each mode, the
 # slow corner buffers those whose setup allows it, and each mode is then checked at every corner
 # against the clock wires recorded before the route
-$(STAMP_DIR)/hold_patch: flow/eco_hold_patch.tcl flow/setup.tcl constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc \
+$(STAMP_DIR)/hold_patch: flow/eco_hold_patch.tcl flow/clock_wires.tcl flow/setup.tcl constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc \
   $(FLOW_DIR)/eco_vt_hold.odb FORCE
 	+@$(call stamp,THREADS HOLD_PATCH_CHECKS)
 

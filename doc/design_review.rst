@@ -681,11 +681,12 @@ was run for the review.
        ``net13029`` (a BUFx5 to 73 scan-enable pins) at 334.6 ps against
        320 ps at SS, and the hold patch's electrical check failed.
      - high
-     - From ``dacdac7`` the hold patch splits nets over 300 ps at a load at
+     - In ``dacdac7`` the hold patch split nets over 300 ps at a load at
        SS into groups behind buffers. In route trial 13 the route of those
        buffers rewired two clock leaf nets among the age bits, and the
-       checks failed. The split is to move into the port-register patch,
-       whose route already changes clock nets and is timed after it. Open.
+       checks failed. The split then moved to a slew patch stage after the
+       ECO and ahead of the port-register patch (rows S6 to S13). Not yet
+       run in a closing run. Open.
      - route trial 13 record
    * - H9
      - The stage did not insist on one corner, kept an old router report
@@ -1048,3 +1049,89 @@ closing run.
        From ``3e94493`` the whole-block route is the default again. The
        cause is not known. Open.
      - route trial 13 record
+
+
+Review of the slew patch stage
+------------------------------
+
+The slew patch (``flow/slew_patch.tcl``) splits the nets that the ECO's
+whole-block route leaves over the slew limit, ahead of the port-register
+patch, so that the hold patch adds hold buffers only (row H10). Its first
+version was reviewed from its script, the make file and the stages around it,
+by a review with no part in writing it. The review ran no tool. The fixes
+below were made before the stage's first run in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S6
+     - Nothing compared the clock wires around the stage's route, and the
+       port-register patch times only the port registers' leaves, so a
+       rewired leaf elsewhere would go unseen and become part of the hold
+       patch's record.
+     - medium
+     - The stage records every clock net's wire digest before the route
+       (procedures shared with the hold patch in ``flow/clock_wires.tcl``)
+       and reports the rewired nets after it. It does not fail on them,
+       because the later stages time setup, hold and the port registers on
+       these wires. Arrivals are not compared.
+     - the stage's log
+   * - S7
+     - The hold patch's own split still ran, so a net skipped here could
+       be split in the last stage, the case of row H10.
+     - medium
+     - The split is taken out of the hold patch, whose electrical check
+       fails on any net left over. The selection code now stands in the
+       slew patch and in the ECO's setup round (``flow/slew_split.tcl``),
+       which the stamps of the finished stages kept unchanged.
+     - the hold patch's log
+   * - S8
+     - At 300 ps the stage splits nets between 300 and 320 ps that the
+       threshold-voltage stage would mend by a flavour swap, at the cost of
+       buffers and a route.
+     - medium
+     - Nets over 320 ps are split, and nets over 300 ps only where the
+       driver is a register or a clock gate, which keep their flavour.
+     - the stage's log against the threshold-voltage stage's swap count
+   * - S9
+     - A net with one load, driven by a port or by more than one driver,
+       was skipped without a message. A net with a load short of setup is
+       skipped whole, and nothing times the new wires.
+     - medium
+     - Every net over 300 ps that is not split is reported with its reason.
+       A net short of setup stays whole, and the hold patch's electrical
+       check judges the new wires. Open.
+     - the stage's log; hold patch checks
+   * - S10
+     - No check for nets left without wires after the route.
+     - medium
+     - The stage fails on any net with two or more pins and no wires.
+     - the stage's log
+   * - S11
+     - Selection tested clock nets by the timer, wire removal by the
+       database's net type, and the DRT-1231 retry stopped on any clock net
+       of the cell.
+     - low
+     - Only nets that the database types SIGNAL and that no clock pin
+       joins are split. The retry still stops on a cell with a clock pin.
+     - reading
+   * - S12
+     - Nets with a macro pin were not excluded, although the macros have a
+       typical-only timing view.
+     - low
+     - They are skipped with a message.
+     - reading
+   * - S13
+     - Comments in the make file, the README and row H10 said the split
+       lived elsewhere, and the stage's header told history.
+     - low
+     - The texts say what the code does. The 45 ps buffer delay of the
+       setup test was set for BUFx2 and BUFx4f, not for a BUFx6f driving
+       40 loads. Not changed.
+     - reading

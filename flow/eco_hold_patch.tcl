@@ -9,7 +9,6 @@
 # at the slow corner in func, buffers those of every list whose setup allows it, routes and
 # extracts; HOLD_PATCH_STEP=check times one mode at the corner that it loads.
 source flow/setup.tcl
-package require sha256
 if {[llength $corners] != 1} {
   error "the hold patch loads one corner, not: $corners"
 }
@@ -40,46 +39,7 @@ if {$mode eq "func"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# clock wires
-# every net of the clock network, as the database marks it and as the timer traces it, with a
-# digest of its wire encoding
-proc clock_nets {} {
-  set names [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      dict set names [$net getName] 1
-    }
-  }
-  foreach net [get_nets -of_objects [get_pins -hierarchical * -filter "is_clock == 1"]] {
-    dict set names [[sta::sta_to_db_net $net] getName] 1
-  }
-  return [lsort [dict keys $names]]
-}
-
-proc wire_digest {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    return missing
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return unrouted
-  }
-  set codes {}
-  set count [$wire length]
-  for {set index 0} {$index < $count} {incr index} {
-    lappend codes [$wire getOpcode $index] [$wire getData $index]
-  }
-  return [sha2::sha256 -hex $codes]
-}
-
-proc clock_digests {names} {
-  set digests [dict create]
-  foreach name $names {
-    dict set digests $name [wire_digest $name]
-  }
-  return $digests
-}
+source flow/clock_wires.tcl
 
 # the recorded nets, and any clock net of this database, must match the record. Lost, unrouted and
 # new nets stop here; the nets whose wires changed are returned, and the check fails on them.
@@ -354,56 +314,7 @@ foreach list $::env(HOLD_PATCH_LIST) {
   }
   close $file
 }
-# nets whose slew at a load passes the split limit at SS
-# the ECO's setup round splits slow nets on the wires of the route before the hold round, whose
-# whole-block route then lays them again: route trial 13 left net13029 (a BUFx5 to 73 scan-enable
-# pins) at 334.6 ps against the 320 ps limit. Such a net's loads are cut along its longer side
-# into groups, each behind a buffer at its centre, as in the setup round.
-set slew_split_limit 300.0
-set slew_split_loads 40
-set slew_split_cell BUFx6f_ASAP7_75t_R
-set group_nets [dict keys $groups]
-set slow_nets [dict create]
-foreach net [get_nets -hierarchical *] {
-  set name [get_full_name $net]
-  set loads {}
-  set worst 0.0
-  set driven 0
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property $pin direction] eq "output"} {
-      incr driven
-      continue
-    }
-    if {[get_property $pin is_clock]} {
-      set loads {}
-      break
-    }
-    lappend loads $pin
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  }
-  if {$worst <= $slew_split_limit || [llength $loads] < 2 || $driven != 1} continue
-  if {[llength [get_ports -quiet -of_objects $net]]} {
-    utl::warn FLW 4 "net $name reaches a port and is not split ([format %.1f $worst] ps)"
-    continue
-  }
-  if {$name in $group_nets} {
-    utl::warn FLW 4 "net $name drives hold endpoints and is not split ([format %.1f $worst] ps)"
-    continue
-  }
-  set short 0
-  foreach pin $loads {
-    set setup [get_property $pin slack_max]
-    if {$setup ne "INF" && $setup ne "" && $setup < $setup_margin + $buffer_delay_slow} {
-      incr short
-    }
-  }
-  if {$short} {
-    utl::warn FLW 4 "net $name is not split: $short of its loads lack setup for a buffer ([format %.1f $worst] ps)"
-    continue
-  }
-  dict set slow_nets $name [list $loads $worst]
-}
-if {![dict size $groups] && ![dict size $slow_nets]} {
+if {![dict size $groups]} {
   utl::report "hold patch: no endpoint to buffer"
   write_db $::env(PATCH_OUT)
   file copy -force $::env(PATCH_SPEF) $::env(PATCH_SPEF_OUT)
@@ -411,36 +322,6 @@ if {![dict size $groups] && ![dict size $slow_nets]} {
 }
 set_routing_resources
 global_route -start_incremental
-
-# slow nets
-set split 0
-dict for {name entry} $slow_nets {
-  lassign $entry loads worst
-  set places {}
-  foreach pin $loads {
-    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
-    set box [$iterm getBBox]
-    lappend places [list $pin [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-  }
-  set xs [lmap place $places {lindex $place 1}]
-  set ys [lmap place $places {lindex $place 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set places [lsort -real -index $axis $places]
-  set parts [expr {max(2, int(ceil([llength $places] / double($slew_split_loads))))}]
-  set size [expr {int(ceil([llength $places] / double($parts)))}]
-  for {set first 0} {$first < [llength $places]} {incr first $size} {
-    set part [lrange $places $first [expr {$first + $size - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap place $part {lindex $place 1}]] / [llength $part]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap place $part {lindex $place 2}]] / [llength $part]}]
-    set buffer [format "hold_patch_slew_%d" $split]
-    insert_buffer -buffer_cell $slew_split_cell -load_pins [lmap place $part {lindex $place 0}] \
-      -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
-    incr split
-  }
-  utl::report [format "hold patch: %s split into %d groups (%d loads, %.1f ps)" $name $parts \
-    [llength $loads] $worst]
-}
 
 # buffers
 set inserted 0
@@ -498,7 +379,7 @@ dict for {net group} $groups {
   incr patched [llength $names]
 }
 utl::report "hold patch: [dict size $groups] nets, $inserted buffers ahead of $patched endpoints, $kept kept for setup"
-if {!$inserted && !$split} {
+if {!$inserted} {
   global_route -end_incremental
   write_db $::env(PATCH_OUT)
   file copy -force $::env(PATCH_SPEF) $::env(PATCH_SPEF_OUT)
