@@ -49,8 +49,7 @@ foreach net [get_nets -hierarchical *] {
     set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   }
   if {$worst <= $near_limit} continue
-  set db_net [$block findNet $name]
-  if {$clock || $db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+  if {$clock || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
   set text [format "%s (%d loads, %.1f ps)" $name [llength $loads] $worst]
   if {$worst <= $split_limit} {
     if {[llength $drivers] != 1} continue
