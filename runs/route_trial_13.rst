@@ -143,11 +143,11 @@ which the old arrival rule would also have failed.
 Open
 ----
 
-- The hold patch's slew split rewires clock nets. A likely fix moves the
-  split into the port-register patch, whose route already changes clock
-  nets and whose extracted wires are then timed for the port-register
-  spread. The hold patch would then add hold buffers only, which rewired no
-  clock net in its first attempt here. This fix has not been tried.
+- The hold patch's slew split rewires clock nets. From ``75a1337`` a slew
+  patch stage splits the slow nets after the ECO and ahead of the
+  port-register patch, whose extracted wires are then timed for the
+  port-register spread, and the hold patch adds hold buffers only, which
+  rewired no clock net in its first attempt here.
 - Setup after the threshold-voltage stage is +1.44 ps in the stage's own
   timing, against route trial 9's +7.36 ps at sign-off.
 - The incremental route of the ECO's hold round crashes (review row I9).
