@@ -140,6 +140,30 @@ The buffers of the split sit among the age bits, whose leaf nets the router
 then rewired. The stricter clock rule caught a real change (6.31 ps at SS),
 which the old arrival rule would also have failed.
 
+Slew patch trial
+----------------
+
+The first version of the slew patch stage (before its review, splitting
+every net over 300 ps) was run on this trial's ECO database and SPEF in a
+scratch folder, followed by the port-register patch of ``dacdac7``, as a
+script in that folder rather than through make. It split seven nets with 14
+buffers (``net13029``, 73 loads at 334.6 ps, among them) and routed them
+clean in about 20 minutes. Three nets over the limit kept their loads, which
+lacked setup for a buffer (the threshold-voltage stage mended them in the
+closing run).
+
+The port-register patch then read the leaves at 385.6 to 426.7 ps at SS
+(41.1 ps, against 44.7 ps on the ECO's own wires). Its first round planned
+21.2 ps and routed clean, but read 29.9 ps on its extracted wires (399.3 to
+429.1 ps). That is over the 25 ps at which a second round runs, and the
+second round's plan read 34.7 ps. After listing its 23 nets to route, that
+round's process stopped with ``Signal 11 received`` before the detailed
+route printed anything, so the stage wrote no database. Its catch of a
+failed round cannot hold a crash of the process. The first round's
+database is on disk. The trial ended there, when the session was near its
+end, and the threshold-voltage stages, the hold patch and sign-off did not
+run on it.
+
 Open
 ----
 
@@ -150,7 +174,11 @@ Open
   rewired no clock net in its first attempt here.
 - Setup after the threshold-voltage stage is +1.44 ps in the stage's own
   timing, against route trial 9's +7.36 ps at sign-off.
-- The incremental route of the ECO's hold round crashes (review row I9).
+- The incremental route of the ECO's hold round crashes (review row I9), and
+  so did a second round of the port-register patch in the slew patch trial.
+  That stage needs a fallback outside the process that hands on its best
+  round's database. Its first round also read 29.9 ps where it planned
+  21.2 ps on those wires.
 
 The layout of the database that the own checks read, drawn by
 ``scripts/overview_image.py`` from its DEF:

@@ -92,8 +92,13 @@ Open:
   fails on. A slew-patch stage (`flow/slew_patch.tcl`) now splits such nets
   after the ECO and ahead of the port-register patch, and the hold patch
   adds hold buffers only. Its first version, before the review's fixes, was
-  tried on route trial 13's ECO database in a scratch folder (see its run
-  record); the stage has not run in a closing run.
+  tried on route trial 13's ECO database in a scratch folder and routed
+  clean; the stage has not run in a closing run.
+- The port-register patch can crash. In that trial its second round's
+  incremental route stopped the process (signal 11), so the stage wrote no
+  database although its first round's (29.9 ps at SS) was on disk. Its
+  catch of a failed round cannot hold a crash, and no fallback outside the
+  process exists yet. A closing run with this flow would stop there.
 - Setup margin: +1.35 ps at SS in route trial 13's hold patch check, against
   release 1.1's +7.36 ps at sign-off. One endpoint stays under the
   threshold-voltage stage's 10 ps margin with no cell left to swap.
