@@ -98,7 +98,8 @@ Open:
   incremental route stopped the process (signal 11), so the stage wrote no
   database although its first round's (29.9 ps at SS) was on disk. Its
   catch of a failed round cannot hold a crash, and no fallback outside the
-  process exists yet. A closing run with this flow would stop there.
+  process exists yet. A closing run whose first round leaves more than
+  25 ps runs a second round and may stop there.
 - Setup margin: +1.35 ps at SS in route trial 13's hold patch check, against
   release 1.1's +7.36 ps at sign-off. One endpoint stays under the
   threshold-voltage stage's 10 ps margin with no cell left to swap.
