@@ -250,8 +250,32 @@ set best [list $spread $::env(PATCH_IN) $spef $text $leaves]
 set base [file rootname $::env(PATCH_OUT)]
 # a round that stops (a router error, violations left, a failed step) is reported and ends the
 # stage: the best database so far, kept on disk, is handed on, and the own port-skew check and
-# sign-off judge it
+# sign-off judge it.
+# The best database so far is written out, with the report, before the first round, before each
+# round's route and after it, so that a crash of the router in a later round (signal 11 after "23 nets to
+# route" in the second round, on route trial 13's ECO database behind the slew patch) leaves the
+# best one in place: the make file then hands it on and the report says that the stage stopped
+proc hand_on {state} {
+  global best reports limit failures
+  lassign $best spread database spef text leaves
+  if {[file normalize $database] ne [file normalize $::env(PATCH_OUT)]} {
+    file copy -force $database $::env(PATCH_OUT)
+    file copy -force $spef $::env(PATCH_SPEF_OUT)
+  }
+  set file [open $reports/port_patch.txt w]
+  puts $file "port registers at SS after the port-register patch: $text (limit $limit ps), from [file tail $database]"
+  puts $file "stage: $state"
+  dict for {name entry} $leaves {
+    puts $file [format "%-60s mean %.1f, %.1f to %.1f ps" $name {*}$entry]
+  }
+  foreach failure $failures {
+    puts $file "FAILED: $failure"
+  }
+  close $file
+}
+
 set failures {}
+hand_on "running round 1"
 for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $again)} {incr round} {
  set code [catch {
   set before [dict create]
@@ -266,7 +290,20 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
   # whole steps
   # buffers go in before any comes out, so that no new buffer takes a removed one's name, which
   # the wires of an earlier SPEF still carry
-  lassign [plan_steps $leaves $step] centre predicted steps
+  # Later rounds only size the leaves' drivers, around the middle of the measured spread: what is
+  # left after a round's route is the new buffers' wires, a few ps, and a second plan of whole
+  # steps on route trial 13's slew-patched database took out seven buffers for a predicted 26.2 ps
+  # and timed 37.8 ps before its route.
+  if {$round == 1} {
+    lassign [plan_steps $leaves $step] centre predicted steps
+  } else {
+    lassign [spread_text $leaves] measured
+    set lows [lmap {name entry} $leaves {lindex $entry 1}]
+    set highs [lmap {name entry} $leaves {lindex $entry 2}]
+    set centre [expr {([tcl::mathfunc::min {*}$lows] + [tcl::mathfunc::max {*}$highs]) / 2.0}]
+    set predicted $measured
+    set steps [dict create]
+  }
   set added 0
   set removed 0
   dict for {name count} $steps {
@@ -330,6 +367,14 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
     global_route -end_incremental -allow_congestion
     break
   }
+  # a plan that does not time at least 1 ps under the best measured spread is not routed
+  lassign [spread_text $leaves] planned
+  if {$planned > [lindex $best 0] - 1.0} {
+    utl::report [format "round %d: planned spread %.1f ps is not under the best measured %.1f ps by 1 ps; not routed" \
+      $round $planned [lindex $best 0]]
+    break
+  }
+  hand_on "round $round routing"
   route_touched $touched $before $made
 
   # the routed wires
@@ -346,6 +391,7 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
   if {$spread < [lindex $best 0]} {
     set best [list $spread ${base}_round$round.odb $spef $text $leaves]
   }
+  hand_on "round $round routed and extracted"
  } message]
  if {$code == 3} break
  if {$code == 1} {
@@ -355,18 +401,8 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
  }
 }
 
+hand_on "finished"
 lassign $best spread database spef text leaves
-file copy -force $database $::env(PATCH_OUT)
-file copy -force $spef $::env(PATCH_SPEF_OUT)
-set file [open $reports/port_patch.txt w]
-puts $file "port registers at SS after the port-register patch: $text (limit $limit ps), from [file tail $database]"
-dict for {name entry} $leaves {
-  puts $file [format "%-60s mean %.1f, %.1f to %.1f ps" $name {*}$entry]
-}
-foreach failure $failures {
-  puts $file "FAILED: $failure"
-}
-close $file
 utl::report "port-register patch: [file tail $database] handed on, $text"
 if {$spread > $limit} {
   utl::warn FLW 4 "port registers spread over $spread ps at SS after the patch, over the limit of $limit ps"
