@@ -198,11 +198,7 @@ $(STAMP_DIR)/port_patch: flow/port_patch.tcl flow/port_clocks.tcl flow/clock_rep
   constraints/leaf_lb_func.sdc $(FLOW_DIR)/slew_patch.odb FORCE
 	+@$(call stamp,THREADS)
 
-# The stage writes its best database so far, and its report, before its first round and after
-# each round's plan and route. If the process dies after that (the router crashed with signal 11
-# in a second round on route trial 13's slew-patched database), that database is handed on, the
-# report says that the stage stopped, and the own port-skew check and sign-off judge it. A stop
-# before the first report fails the stage.
+# a crash after the stage's first report hands on the best database so far and marks the report
 $(FLOW_DIR)/port_patch.odb: $(STAMP_DIR)/port_patch
 	rm -f $(FLOW_DIR)/reports/port_patch.txt
 	CORNERS=slow PATCH_IN=$(FLOW_DIR)/slew_patch.odb PATCH_SPEF=$(FLOW_DIR)/slew_patch.spef PATCH_OUT=$@ \
@@ -210,8 +206,11 @@ $(FLOW_DIR)/port_patch.odb: $(STAMP_DIR)/port_patch
 	  > $(LOG_DIR)/port_patch.log 2>&1 || { status=$$?; tail -20 $(LOG_DIR)/port_patch.log; \
 	  grep -q '^stage: ' $(FLOW_DIR)/reports/port_patch.txt || exit 1; \
 	  test -s $@ -a -s $(FLOW_DIR)/port_patch.spef || exit 1; \
-	  echo "FAILED: the stage stopped in the state above (exit status $$status, see its log); the database named above is handed on" \
-	    >> $(FLOW_DIR)/reports/port_patch.txt; \
+	  if grep -q '^stage: finished$$' $(FLOW_DIR)/reports/port_patch.txt; then \
+	    echo "note: the process ended with exit status $$status after it finished" >> $(FLOW_DIR)/reports/port_patch.txt; \
+	  else \
+	    echo "FAILED: the stage stopped in the state above (exit status $$status, see its log); the database named above is handed on" \
+	      >> $(FLOW_DIR)/reports/port_patch.txt; fi; \
 	  echo "port-register patch stopped (exit status $$status); the best database so far is handed on"; }
 
 # the last setup and slew misses, mended by threshold voltage on the routed wires (no new route)

@@ -250,23 +250,31 @@ set best [list $spread $::env(PATCH_IN) $spef $text $leaves]
 set base [file rootname $::env(PATCH_OUT)]
 # a round that stops (a router error, violations left, a failed step) is reported and ends the
 # stage: the best database so far, kept on disk, is handed on, and the own port-skew check and
-# sign-off judge it.
-# The best database so far is written out, with the report, before the first round, before each
-# round's route and after it, so that a crash of the router in a later round (signal 11 after "23 nets to
-# route" in the second round, on route trial 13's ECO database behind the slew patch) leaves the
-# best one in place: the make file then hands it on and the report says that the stage stopped
+# sign-off judge it
+
+# the best database and report so far are written again around each route, so that a crash of
+# the router leaves them in place for the make file to hand on. The copies take the time of
+# writing, since a copy of the input keeps its older date and make would run the stage again.
 proc hand_on {state} {
-  global best reports limit failures
+  global best reports limit failures notes
   lassign $best spread database spef text leaves
   if {[file normalize $database] ne [file normalize $::env(PATCH_OUT)]} {
-    file copy -force $database $::env(PATCH_OUT)
-    file copy -force $spef $::env(PATCH_SPEF_OUT)
+    file copy -force $database $::env(PATCH_OUT).new
+    file copy -force $spef $::env(PATCH_SPEF_OUT).new
+    file rename -force $::env(PATCH_OUT).new $::env(PATCH_OUT)
+    file rename -force $::env(PATCH_SPEF_OUT).new $::env(PATCH_SPEF_OUT)
   }
+  set now [clock seconds]
+  file mtime $::env(PATCH_OUT) $now
+  file mtime $::env(PATCH_SPEF_OUT) $now
   set file [open $reports/port_patch.txt w]
   puts $file "port registers at SS after the port-register patch: $text (limit $limit ps), from [file tail $database]"
   puts $file "stage: $state"
   dict for {name entry} $leaves {
     puts $file [format "%-60s mean %.1f, %.1f to %.1f ps" $name {*}$entry]
+  }
+  foreach note $notes {
+    puts $file "note: $note"
   }
   foreach failure $failures {
     puts $file "FAILED: $failure"
@@ -275,6 +283,7 @@ proc hand_on {state} {
 }
 
 set failures {}
+set notes {}
 hand_on "running round 1"
 for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $again)} {incr round} {
  set code [catch {
@@ -289,11 +298,8 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
 
   # whole steps
   # buffers go in before any comes out, so that no new buffer takes a removed one's name, which
-  # the wires of an earlier SPEF still carry
-  # Later rounds only size the leaves' drivers, around the middle of the measured spread: what is
-  # left after a round's route is the new buffers' wires, a few ps, and a second plan of whole
-  # steps on route trial 13's slew-patched database took out seven buffers for a predicted 26.2 ps
-  # and timed 37.8 ps before its route.
+  # the wires of an earlier SPEF still carry. Later rounds only resize drivers, around the middle
+  # of the measured spread, because a second plan of whole steps timed worse than the routed round.
   if {$round == 1} {
     lassign [plan_steps $leaves $step] centre predicted steps
   } else {
@@ -342,8 +348,12 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
   # the nets that only changed pins get their extracted wires back
   read_spef -corner slow $spef
   set leaves [leaf_arrivals]
-  utl::report [format "round %d: centre %.1f ps, %d delay buffers put in and %d taken out (predicted spread %.1f ps): %s" \
-    $round $centre $added $removed $predicted [lindex [spread_text $leaves] 1]]
+  if {$round == 1} {
+    utl::report [format "round %d: centre %.1f ps, %d delay buffers put in and %d taken out (predicted spread %.1f ps): %s" \
+      $round $centre $added $removed $predicted [lindex [spread_text $leaves] 1]]
+  } else {
+    utl::report [format "round %d: sizes only, around %.1f ps: %s" $round $centre [lindex [spread_text $leaves] 1]]
+  }
 
   # sizes, for the leaves whose registers lie outside a window of the goal's width, less a ps at
   # each end, around the centre
@@ -370,8 +380,11 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
   # a plan that does not time at least 1 ps under the best measured spread is not routed
   lassign [spread_text $leaves] planned
   if {$planned > [lindex $best 0] - 1.0} {
-    utl::report [format "round %d: planned spread %.1f ps is not under the best measured %.1f ps by 1 ps; not routed" \
+    set note [format "round %d planned %.1f ps, not 1 ps under the best measured %.1f ps, and was not routed" \
       $round $planned [lindex $best 0]]
+    utl::report $note
+    lappend notes $note
+    global_route -end_incremental -allow_congestion
     break
   }
   hand_on "round $round routing"
