@@ -37,6 +37,7 @@ set delay_buffer BUFx4_ASAP7_75t_L
 set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set slew_target 40.0
+set slew_guard 50.0
 
 # leaf name -> {mean earliest latest} of its port registers
 proc leaf_arrivals {} {
@@ -190,10 +191,12 @@ proc route_touched {touched before made} {
     }
   }
   set count 0
+  set routed {}
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     incr count
+    lappend routed $name
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -222,6 +225,7 @@ proc route_touched {touched before made} {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        lappend routed [$net getName]
       }
     }
     utl::report "DRT-1231 on $name: its cell's nets lose their wires; route again ($attempt)"
@@ -236,6 +240,7 @@ proc route_touched {touched before made} {
     write_db [file rootname $::env(PATCH_OUT)]_drc.odb
     error "$violations routing violations remain after the port-register patch"
   }
+  return $routed
 }
 
 set leaves [leaf_arrivals]
@@ -388,7 +393,7 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
     break
   }
   hand_on "round $round routing"
-  route_touched $touched $before $made
+  set routed [route_touched $touched $before $made]
 
   # the routed wires
   # the database is written before extraction, which drops the router's patches
@@ -401,6 +406,27 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
   set leaves [leaf_arrivals]
   lassign [spread_text $leaves] spread text
   utl::report "round $round, routed and extracted: $text"
+
+  # the router can take a rerouted clock net far round its old path (one leaf went from 40 to
+  # 98 um and 66.2 ps at SS, over the SDC's 60 ps), so such a round is not handed on and no later
+  # round is planned on its wires
+  set slow {}
+  foreach name $routed {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set slew [load_slew $net]
+    if {$slew > $slew_guard} {
+      lappend slow [format "%s %.1f ps" $name $slew]
+    }
+  }
+  if {[llength $slow]} {
+    set note [format "round %d (%.1f ps) routed %d clock nets over %.0f ps of slew at SS and is not handed on: %s" \
+      $round $spread [llength $slow] $slew_guard [join $slow ", "]]
+    utl::warn FLW 7 $note
+    lappend notes $note
+    hand_on "round $round routed and extracted"
+    break
+  }
   if {$spread < [lindex $best 0]} {
     set best [list $spread ${base}_round$round.odb $spef $text $leaves]
   }
