@@ -10,6 +10,7 @@
 # nets' extracted wires, and a new buffer's nets, which are short, have none until the route.
 source flow/setup.tcl
 source flow/port_clocks.tcl
+source flow/clock_wires.tcl
 if {$corners ne "slow"} {
   error "the port-register patch loads the slow corner alone, not: $corners"
 }
@@ -38,6 +39,24 @@ set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_AS
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set slew_target 40.0
 set slew_guard 50.0
+
+# worst load slew of a net, or "untimed" for a net with loads and none of them timed
+proc clock_load_slew {net} {
+  set worst ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    set worst [expr {$worst eq "" ? $slew : max($worst, $slew)}]
+  }
+  if {$worst eq ""} {
+    return [expr {$loads ? "untimed" : 0.0}]
+  }
+  return $worst
+}
 
 # leaf name -> {mean earliest latest} of its port registers
 proc leaf_arrivals {} {
@@ -247,6 +266,12 @@ set leaves [leaf_arrivals]
 lassign [spread_text $leaves] spread text
 utl::report "port registers on the ECO's wires at SS: $text"
 
+# clock slews on the input wires, against which a round's rerouted clock nets are judged
+set input_slews [dict create]
+foreach name [clock_nets] {
+  dict set input_slews $name [clock_load_slew [$block findNet $name]]
+}
+
 # each round's routed database and wires are kept, and the stage hands on the one with the
 # smallest spread, the input included: the timing of a round's plan leaves the new buffers'
 # nets without wires, and steps ahead of large drivers came out near 18 ps, not 25
@@ -393,6 +418,7 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
     break
   }
   hand_on "round $round routing"
+  set digests [clock_digests [clock_nets]]
   set routed [route_touched $touched $before $made]
 
   # the routed wires
@@ -408,23 +434,36 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
   utl::report "round $round, routed and extracted: $text"
 
   # the router can take a rerouted clock net far round its old path (one leaf went from 40 to
-  # 98 um and 66.2 ps at SS, over the SDC's 60 ps), so such a round is not handed on and no later
-  # round is planned on its wires
-  set slow {}
+  # 98 um and 66.2 ps at SS, over the SDC's 60 ps), so a round that leaves a clock net over the
+  # guard and slower than on the input is not handed on, and no later round is planned on its
+  # wires. The nets judged are those routed and any clock net whose wire the router changed.
+  set changed [dict create]
   foreach name $routed {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set slew [load_slew $net]
-    if {$slew > $slew_guard} {
+    dict set changed $name 1
+  }
+  dict for {name digest} $digests {
+    if {[wire_digest $name] ne $digest} {
+      dict set changed $name 1
+    }
+  }
+  set clocks [clock_nets]
+  set slow {}
+  foreach name [lsort [dict keys $changed]] {
+    if {[lsearch -exact -sorted $clocks $name] < 0} continue
+    set slew [clock_load_slew [$block findNet $name]]
+    set before_slew [expr {[dict exists $input_slews $name] ? [dict get $input_slews $name] : ""}]
+    if {$slew eq "untimed"} {
+      lappend slow "$name untimed"
+    } elseif {$slew > $slew_guard && ($before_slew eq "" || $before_slew eq "untimed" || $slew > $before_slew + 1.0)} {
       lappend slow [format "%s %.1f ps" $name $slew]
     }
   }
   if {[llength $slow]} {
-    set note [format "round %d (%.1f ps) routed %d clock nets over %.0f ps of slew at SS and is not handed on: %s" \
+    set note [format "round %d (%.1f ps) left %d clock nets over %.0f ps of slew at SS and is not handed on: %s" \
       $round $spread [llength $slow] $slew_guard [join $slow ", "]]
     utl::warn FLW 7 $note
     lappend notes $note
-    hand_on "round $round routed and extracted"
+    hand_on "round $round rejected on clock slew"
     break
   }
   if {$spread < [lindex $best 0]} {
