@@ -192,8 +192,8 @@ $(FLOW_DIR)/slew_patch.odb: $(STAMP_DIR)/slew_patch
 	CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco.odb PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef PATCH_OUT=$@ \
 	  PATCH_SPEF_OUT=$(FLOW_DIR)/slew_patch.spef $(call openroad,flow/slew_patch.tcl,slew_patch)
 
-# the port-register leaves, balanced again on the extracted wires of the slew patch;
-# only the nets of the cells that it adds, takes out or resizes are routed again
+# the port-register leaves, balanced again on the extracted wires of the slew patch by flavour
+# swaps, which change no wire, and by whole delay buffers only where those leave too wide a spread
 $(STAMP_DIR)/port_patch: flow/port_patch.tcl flow/port_clocks.tcl flow/clock_repair.tcl flow/setup.tcl \
   constraints/leaf_lb_func.sdc $(FLOW_DIR)/slew_patch.odb FORCE
 	+@$(call stamp,THREADS)

@@ -3,11 +3,11 @@
 # the ECO's whole-block detailed route then rewires the tree: on route trial 10's routed database
 # the port registers spread over 42.3 ps at SS, where the global-route stage had left 21.5 ps on
 # its own routes. This stage reads the extracted wires of the ECO's route, at the slow corner in
-# func, and moves each leaf toward one centre: by whole delay buffers, taken out from ahead of its
-# driver or put there, and then by the size of its driver. Only the nets of the new, removed and
-# resized cells are routed again. The wires are then extracted and the spread is timed on them.
-# Delay buffers and resized drivers time as the routed wires stand: a resized driver keeps its
-# nets' extracted wires, and a new buffer's nets, which are short, have none until the route.
+# func, and moves each leaf toward one centre by the threshold-voltage flavour of its driver and
+# of the buffer ahead of it. A flavour swap keeps the cell's footprint and pins, so no wire
+# changes and the extracted wires still hold. Where that leaves too wide a spread, whole delay
+# buffers are put in ahead of a leaf's driver or taken out, and only their nets are routed again
+# and extracted. A new buffer's nets, which are short, have no wires until that route.
 source flow/setup.tcl
 source flow/port_clocks.tcl
 source flow/clock_wires.tcl
@@ -23,20 +23,15 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
 
-# own check's limit on the spread, what a round aims at, and the spread over which a second round
-# runs: the ECO's route moved single leaves by up to 4 ps against their global routes, and a new
-# buffer's wires are timed only after it.
-# Whole steps aim at a wider spread, which the drivers' sizes then narrow: on route trial 10's
-# routed database, steps alone that reached 24.6 ps took out 49 delay buffers and moved every
-# port register by a step.
+# own check's limit on the spread, what a round aims at, and the spread over which whole steps
+# are tried. Whole steps aim at a wider spread, which the flavours then narrow: on route trial 10's routed database, steps alone that reached
+# 24.6 ps took out 49 delay buffers and moved every port register by a step.
 set limit 30.0
 set goal 20.0
 set again 25.0
 set step_goal 27.0
 set step 25.0
 set delay_buffer BUFx4_ASAP7_75t_L
-set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set slew_target 40.0
 set slew_guard 50.0
 
@@ -147,43 +142,96 @@ proc plan_steps {leaves step} {
   return [lrange $best 1 end]
 }
 
-# a leaf's driver is given the size that brings its mean nearest the centre, with every load
-# under the slew target; a driver that is not a buffer of the list keeps its size
 proc leaf_mean {pins} {
   set times [lmap pin $pins {get_property $pin arrival_max_rise}]
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-proc size_leaf {name pins centre} {
-  global block leaf_sizes slew_target
+proc flavour_master {master flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem$flavour]
+}
+
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
+  return $stem
+}
+
+# flavours of a leaf's buffer driver, and of the buffer ahead of it where that drives it alone
+# Swapping both between LVT, RVT and SLVT moved a leaf by about -10 to +19 ps on route trial 13's
+# ECO database. The combination nearest the centre is kept, with every load under the slew target
+# or no slower than before.
+proc trim_leaf {name pins centre} {
+  global block slew_target
   set net [$block findNet $name]
   set driver [[$net getFirstOutput] getInst]
-  set original [[$driver getMaster] getName]
-  if {[lsearch -exact $leaf_sizes $original] < 0} {
-    return ""
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    return 0
   }
-  set best $original
+  set cells [list $driver]
+  set input [[$driver findITerm A] getNet]
+  if {$input ne "NULL" && [llength [$input getITerms]] == 2 && [$input getFirstOutput] ne "NULL"} {
+    set ahead [[$input getFirstOutput] getInst]
+    if {[string match BUF* [[$ahead getMaster] getName]]} {
+      lappend cells $ahead
+    }
+  }
+  set originals [lmap cell $cells {[$cell getMaster] getName}]
+  foreach master $originals {
+    if {[flavour_master $master L] eq "NULL"} {
+      return 0
+    }
+  }
+  set slew_limit [expr {max($slew_target, [load_slew $net])}]
+  set combinations {{}}
+  foreach cell $cells {
+    set longer {}
+    foreach combination $combinations {
+      foreach flavour {L R SL} {
+        lappend longer [concat $combination $flavour]
+      }
+    }
+    set combinations $longer
+  }
+  set best $originals
   set best_error [expr {abs([leaf_mean $pins] - $centre)}]
-  foreach size $leaf_sizes {
-    if {$size eq $original} continue
-    $driver swapMaster [[ord::get_db] findMaster $size]
-    if {[load_slew $net] > $slew_target} continue
+  foreach combination $combinations {
+    set masters {}
+    foreach master $originals flavour $combination {
+      set found [flavour_master $master $flavour]
+      if {$found ne "NULL"} {
+        lappend masters [$found getName]
+      }
+    }
+    if {[llength $masters] != [llength $cells] || $masters eq $originals} continue
+    foreach cell $cells master $masters {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {[load_slew $net] > $slew_limit} continue
     set error [expr {abs([leaf_mean $pins] - $centre)}]
     if {$error < $best_error - 0.5} {
-      set best $size
+      set best $masters
       set best_error $error
     }
   }
-  $driver swapMaster [[ord::get_db] findMaster $best]
-  return [expr {$best eq $original ? "" : $driver}]
+  set swapped 0
+  foreach cell $cells master $best original $originals {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    if {$master ne $original} {
+      incr swapped
+    }
+  }
+  return $swapped
 }
 
-# a cell is unchanged if it was there before with the same master and place, and is not one of
-# the new buffers, which may take the name of a buffer that the round took out
+# a cell is unchanged if it was there before with the same footprint and place, and is not one
+# of the new buffers, which may take the name of a buffer that the round took out
 proc unchanged {inst before made} {
   set name [$inst getName]
   return [expr {![dict exists $made $name] && [dict exists $before $name] &&
-    [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+    [dict get $before $name] eq [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]}]
 }
 
 proc route_touched {touched before made} {
@@ -315,11 +363,11 @@ proc hand_on {state} {
 set failures {}
 set notes {}
 hand_on "running round 1"
-for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $again)} {incr round} {
+for {set round 1} {$round == 1 ? $spread > $goal : ($round == 2 && $spread > $again)} {incr round} {
  set code [catch {
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]
   }
   set_routing_resources
   global_route -start_incremental
@@ -327,18 +375,19 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
   set made [dict create]
 
   # whole steps
-  # buffers go in before any comes out, so that no new buffer takes a removed one's name, which
-  # the wires of an earlier SPEF still carry. Later rounds only resize drivers, around the middle
-  # of the measured spread, because a second plan of whole steps timed worse than the routed round.
+  # The first round swaps flavours alone, around the middle of the measured spread, and routes
+  # nothing. Whole steps follow in a second round only where that leaves more than 25 ps, since
+  # each routes clock nets again. Buffers go in before any comes out, so that no new buffer takes
+  # a removed one's name, which the wires of an earlier SPEF still carry.
   if {$round == 1} {
-    lassign [plan_steps $leaves $step] centre predicted steps
-  } else {
     lassign [spread_text $leaves] measured
     set lows [lmap {name entry} $leaves {lindex $entry 1}]
     set highs [lmap {name entry} $leaves {lindex $entry 2}]
     set centre [expr {([tcl::mathfunc::min {*}$lows] + [tcl::mathfunc::max {*}$highs]) / 2.0}]
     set predicted $measured
     set steps [dict create]
+  } else {
+    lassign [plan_steps $leaves $step] centre predicted steps
   }
   set added 0
   set removed 0
@@ -379,15 +428,15 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
   read_spef -corner slow $spef
   set leaves [leaf_arrivals]
   if {$round == 1} {
+    utl::report [format "round %d: flavours only, around %.1f ps: %s" $round $centre [lindex [spread_text $leaves] 1]]
+  } else {
     utl::report [format "round %d: centre %.1f ps, %d delay buffers put in and %d taken out (predicted spread %.1f ps): %s" \
       $round $centre $added $removed $predicted [lindex [spread_text $leaves] 1]]
-  } else {
-    utl::report [format "round %d: sizes only, around %.1f ps: %s" $round $centre [lindex [spread_text $leaves] 1]]
   }
 
-  # sizes, for the leaves whose registers lie outside a window of the goal's width, less a ps at
-  # each end, around the centre
-  set resized 0
+  # flavours, for the leaves whose registers lie outside a window of the goal's width, less a ps
+  # at each end, around the centre
+  set swapped 0
   set pins [dict create]
   foreach entry [port_register_arrivals core_clk] {
     lassign $entry inst net root arrival
@@ -396,27 +445,38 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round <= 2 && $spread > $ag
   dict for {name entry} $leaves {
     lassign $entry mean earliest latest
     if {$earliest >= $centre - $goal / 2 + 1.0 && $latest <= $centre + $goal / 2 - 1.0} continue
-    set driver [size_leaf $name [dict get $pins $name] $centre]
-    if {$driver ne ""} {
-      incr resized
-    }
+    incr swapped [trim_leaf $name [dict get $pins $name] $centre]
   }
   set leaves [leaf_arrivals]
-  utl::report "round $round: $resized drivers resized: [lindex [spread_text $leaves] 1]"
-  if {!$added && !$removed && !$resized} {
+  utl::report "round $round: $swapped cells to another flavour: [lindex [spread_text $leaves] 1]"
+  if {!$added && !$removed && !$swapped} {
     global_route -end_incremental -allow_congestion
     break
   }
-  # a plan that does not time at least 1 ps under the best measured spread is not routed
+  # a plan that does not time at least 1 ps under the best measured spread is not used
   lassign [spread_text $leaves] planned
   if {$planned > [lindex $best 0] - 1.0} {
-    set note [format "round %d planned %.1f ps, not 1 ps under the best measured %.1f ps, and was not routed" \
+    set note [format "round %d planned %.1f ps, not 1 ps under the best measured %.1f ps, and was not used" \
       $round $planned [lindex $best 0]]
     utl::report $note
     lappend notes $note
     global_route -end_incremental -allow_congestion
     break
   }
+
+  # flavours alone change no wire, so such a round is timed as it stands
+  if {!$added && !$removed} {
+    global_route -end_incremental -allow_congestion
+    write_db ${base}_round$round.odb
+    lassign [spread_text $leaves] spread text
+    utl::report "round $round, on unchanged wires: $text"
+    if {$spread < [lindex $best 0]} {
+      set best [list $spread ${base}_round$round.odb $spef $text $leaves]
+    }
+    hand_on "round $round timed on unchanged wires"
+    continue
+  }
+
   hand_on "round $round routing"
   set digests [clock_digests [clock_nets]]
   set routed [route_touched $touched $before $made]
