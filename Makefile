@@ -194,7 +194,7 @@ $(FLOW_DIR)/slew_patch.odb: $(STAMP_DIR)/slew_patch
 
 # the port-register leaves, balanced again on the extracted wires of the slew patch by flavour
 # swaps, which change no wire, and by whole delay buffers only where those leave too wide a spread
-$(STAMP_DIR)/port_patch: flow/port_patch.tcl flow/port_clocks.tcl flow/clock_repair.tcl flow/setup.tcl \
+$(STAMP_DIR)/port_patch: flow/port_patch.tcl flow/port_clocks.tcl flow/clock_repair.tcl flow/clock_wires.tcl flow/setup.tcl \
   constraints/leaf_lb_func.sdc $(FLOW_DIR)/slew_patch.odb FORCE
 	+@$(call stamp,THREADS)
 

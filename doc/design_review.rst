@@ -901,6 +901,14 @@ script and from planning runs on route trial 10's routed database, by a
 review with no part in writing it. The review timed the plan at SS and FF
 and ran no detailed route.
 
+Rows E5 to E9 come from three later reviews, each with no part in the
+change it read: of the crash fallback (``0b918ec``), of the slew guard
+(``419a17e``) and of the flavour round (``bf91f36``). They read the scripts
+and the make file and ran no tool on the design. The scratch runs named in
+the rows were made on route trial 13's ECO database behind the slew patch's
+first version, with the detailed route replaced by a stop where a row says
+that nothing was routed.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 30 17
@@ -948,6 +956,64 @@ and ran no detailed route.
      - low
      - Buffers go in before any comes out in a round.
      - planning run: no new name matches a removed one
+   * - E5
+     - A crash of the router in a later round (signal 11 in a second
+       round, on route trial 13's ECO database behind the slew patch's
+       first version) ended the process before it handed anything on, so
+       the closing run would stop although the first round's database was
+       on disk. A second plan of whole steps had timed worse (37.8 ps
+       before sizing) than the routed first round (29.9 ps).
+     - high
+     - The best database and the report are written before the first
+       round and around each route, renamed into place together with the
+       time of writing, and the make file hands them on after a crash with
+       a line in the report. A later round only resizes (from
+       ``bf91f36``, swaps flavours), and a plan that does not time 1 ps
+       under the best measured spread is not used. In ``e489041``.
+     - scratch run of ``0b918ec`` on that database: the second round
+       planned 28.9 ps against 29.9 ps and was not routed
+   * - E6
+     - The router can take a rerouted clock net far round its old path.
+       In the scratch run a leaf whose BUFx8 driver was sized to BUFx16f
+       went from 40 to 98 um of wire and 66.2 ps of slew at SS, over the
+       SDC's 60 ps, while the 26 clock nets of route trial 13's own patch
+       stayed within 37.6 ps.
+     - high
+     - A routed round whose routed nets, or any clock net whose wire
+       digest changed, leave a clock net over 50 ps at SS and more than
+       1 ps slower than on the input is not handed on and ends the stage.
+       From ``bf91f36`` the leaves are first balanced without any route
+       (row E7). Not in ``e489041``.
+     - the stage's log; no routed round has run with it
+   * - E7
+     - Sizes change the driver's footprint, so every sized leaf's net was
+       routed again, which caused row E6.
+     - high
+     - The first round swaps the threshold-voltage flavour of each leaf's
+       buffer driver and of the buffer ahead of it (same footprint and
+       pins), chosen among the nine pairs for the mean nearest the centre
+       with both nets' loads under 40 ps or no slower than before. It
+       routes nothing and is timed on the extracted wires, once every
+       clock net's wire digest is seen unchanged. Whole steps with their
+       route follow only over 25 ps, and a flavour round that does not
+       help is undone first so that they can still run.
+     - scratch run on that database: 27 swaps, 41.1 to 20.4 ps at SS with
+       no route; own checks 20.4 ps at SS and 15.7 ps at FF, clock slew
+       56.7 ps at SS and 52.0 ps at TT on a net the stage does not touch
+   * - E8
+     - The flavour round checked the leaf net's slew alone, not that of
+       the net from the buffer ahead to the driver, and held the global
+       router's incremental session open while no wire changed.
+     - medium
+     - Both nets are held to the limit. The incremental session is opened
+       only for whole steps.
+     - reading
+   * - E9
+     - The stage's stamp did not list ``flow/clock_wires.tcl``, which it
+       sources.
+     - low
+     - Listed.
+     - reading
 
 
 Review of the ECO's incremental hold route

@@ -24,8 +24,9 @@ set reports $flow_dir/reports
 file mkdir $reports
 
 # own check's limit on the spread, what a round aims at, and the spread over which whole steps
-# are tried. Whole steps aim at a wider spread, which the flavours then narrow: on route trial 10's routed database, steps alone that reached
-# 24.6 ps took out 49 delay buffers and moved every port register by a step.
+# are tried. Whole steps aim at a wider spread, which the flavours then narrow: on route trial
+# 10's routed database, steps alone that reached 24.6 ps took out 49 delay buffers and moved every
+# port register by a step.
 set limit 30.0
 set goal 20.0
 set again 25.0
@@ -161,8 +162,8 @@ proc footprint {master} {
 
 # flavours of a leaf's buffer driver, and of the buffer ahead of it where that drives it alone
 # Swapping both between LVT, RVT and SLVT moved a leaf by about -10 to +19 ps on route trial 13's
-# ECO database. The combination nearest the centre is kept, with every load under the slew target
-# or no slower than before.
+# ECO database. The combination nearest the centre is kept, with the loads of both nets under the
+# slew target or no slower than before. The cells swapped are returned with their old masters.
 proc trim_leaf {name pins centre} {
   global block slew_target
   set net [$block findNet $name]
@@ -185,6 +186,7 @@ proc trim_leaf {name pins centre} {
     }
   }
   set slew_limit [expr {max($slew_target, [load_slew $net])}]
+  set input_limit [expr {$input eq "NULL" ? 0.0 : max($slew_target, [load_slew $input])}]
   set combinations {{}}
   foreach cell $cells {
     set longer {}
@@ -210,20 +212,21 @@ proc trim_leaf {name pins centre} {
       $cell swapMaster [[ord::get_db] findMaster $master]
     }
     if {[load_slew $net] > $slew_limit} continue
+    if {$input ne "NULL" && [load_slew $input] > $input_limit} continue
     set error [expr {abs([leaf_mean $pins] - $centre)}]
     if {$error < $best_error - 0.5} {
       set best $masters
       set best_error $error
     }
   }
-  set swapped 0
+  set changes {}
   foreach cell $cells master $best original $originals {
     $cell swapMaster [[ord::get_db] findMaster $master]
     if {$master ne $original} {
-      incr swapped
+      lappend changes [list $cell $original]
     }
   }
-  return $swapped
+  return $changes
 }
 
 # a cell is unchanged if it was there before with the same footprint and place, and is not one
@@ -319,10 +322,11 @@ set input_slews [dict create]
 foreach name [clock_nets] {
   dict set input_slews $name [clock_load_slew [$block findNet $name]]
 }
+set start_digests [clock_digests [clock_nets]]
 
-# each round's routed database and wires are kept, and the stage hands on the one with the
-# smallest spread, the input included: the timing of a round's plan leaves the new buffers'
-# nets without wires, and steps ahead of large drivers came out near 18 ps, not 25
+# each round's database and wires are kept, and the stage hands on the one with the smallest
+# spread, the input included: the timing of a stepped round's plan leaves the new buffers' nets
+# without wires, and steps ahead of large drivers came out near 18 ps, not 25
 set spef $::env(PATCH_SPEF)
 set best [list $spread $::env(PATCH_IN) $spef $text $leaves]
 set base [file rootname $::env(PATCH_OUT)]
@@ -369,8 +373,6 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round == 2 && $spread > $ag
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]
   }
-  set_routing_resources
-  global_route -start_incremental
   set touched [dict create]
   set made [dict create]
 
@@ -387,6 +389,8 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round == 2 && $spread > $ag
     set predicted $measured
     set steps [dict create]
   } else {
+    set_routing_resources
+    global_route -start_incremental
     lassign [plan_steps $leaves $step] centre predicted steps
   }
   set added 0
@@ -428,7 +432,7 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round == 2 && $spread > $ag
   read_spef -corner slow $spef
   set leaves [leaf_arrivals]
   if {$round == 1} {
-    utl::report [format "round %d: flavours only, around %.1f ps: %s" $round $centre [lindex [spread_text $leaves] 1]]
+    utl::report [format "round %d: flavours only, around %.1f ps" $round $centre]
   } else {
     utl::report [format "round %d: centre %.1f ps, %d delay buffers put in and %d taken out (predicted spread %.1f ps): %s" \
       $round $centre $added $removed $predicted [lindex [spread_text $leaves] 1]]
@@ -436,7 +440,7 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round == 2 && $spread > $ag
 
   # flavours, for the leaves whose registers lie outside a window of the goal's width, less a ps
   # at each end, around the centre
-  set swapped 0
+  set changes {}
   set pins [dict create]
   foreach entry [port_register_arrivals core_clk] {
     lassign $entry inst net root arrival
@@ -445,28 +449,46 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round == 2 && $spread > $ag
   dict for {name entry} $leaves {
     lassign $entry mean earliest latest
     if {$earliest >= $centre - $goal / 2 + 1.0 && $latest <= $centre + $goal / 2 - 1.0} continue
-    incr swapped [trim_leaf $name [dict get $pins $name] $centre]
+    lappend changes {*}[trim_leaf $name [dict get $pins $name] $centre]
   }
   set leaves [leaf_arrivals]
-  utl::report "round $round: $swapped cells to another flavour: [lindex [spread_text $leaves] 1]"
-  if {!$added && !$removed && !$swapped} {
-    global_route -end_incremental -allow_congestion
-    break
-  }
-  # a plan that does not time at least 1 ps under the best measured spread is not used
+  utl::report "round $round: [llength $changes] cells to another flavour: [lindex [spread_text $leaves] 1]"
+
+  # a plan that does not time at least 1 ps under the best measured spread is not used. The
+  # flavour round is then undone, so that whole steps can still be tried.
   lassign [spread_text $leaves] planned
-  if {$planned > [lindex $best 0] - 1.0} {
+  if {(!$added && !$removed && ![llength $changes]) || $planned > [lindex $best 0] - 1.0} {
     set note [format "round %d planned %.1f ps, not 1 ps under the best measured %.1f ps, and was not used" \
       $round $planned [lindex $best 0]]
     utl::report $note
     lappend notes $note
+    if {$round == 1} {
+      foreach change $changes {
+        lassign $change cell master
+        $cell swapMaster [[ord::get_db] findMaster $master]
+      }
+      set leaves [leaf_arrivals]
+      continue
+    }
     global_route -end_incremental -allow_congestion
     break
   }
 
-  # flavours alone change no wire, so such a round is timed as it stands
+  # flavours alone change no wire, so such a round is timed as it stands, once the clock wires
+  # are seen to be as they were
   if {!$added && !$removed} {
-    global_route -end_incremental -allow_congestion
+    if {$round > 1} {
+      global_route -end_incremental -allow_congestion
+    }
+    set moved {}
+    dict for {name digest} $start_digests {
+      if {[wire_digest $name] ne $digest} {
+        lappend moved $name
+      }
+    }
+    if {[llength $moved]} {
+      error "the flavour round changed the wires of [llength $moved] clock nets: [lrange $moved 0 9]"
+    }
     write_db ${base}_round$round.odb
     lassign [spread_text $leaves] spread text
     utl::report "round $round, on unchanged wires: $text"
