@@ -307,6 +307,15 @@ utilization of the core.
      - 0 (global route)
      - 0 (router; ECO whole-block route; port patch route; hold patch route)
      - 79,803 cells, 58% (routed, before the ECO)
+   * - route trial 14 (placement 18), ``make signoff``
+     - f3454d0 (flow of e489041)
+     - sign-off, failed (clock slew on one port-register leaf)
+     - -76.0 (extracted, before the ECO); +1.53 (sign-off, SS)
+     - -12,716 (extracted, before the ECO)
+     - +3.22 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router; sign-off's routing and DRC)
+     - 85,745 cells, 59.4% (final)
 
 RTL freeze
 ----------
@@ -373,6 +382,9 @@ Records
   ECO's incremental hold route, the port-register patch's first routed round
   (24.3 ps at SS, sign-off's clock group passing on its database) and the
   hold patch's failed checks
+- `route_trial_14.rst`: the closing run of ``e489041``, whose sign-off failed
+  on the clock slew of one leaf that the port-register patch's route had
+  taken round a detour, with the flavour-only patch tried on its database
 - `stage_timing.rst`: each timing stage's set-up against sign-off's on route
   trial 9's final database, with the constraints read before and after the
   wires

@@ -21,43 +21,44 @@ The flow has changed since then, without touching the RTL, the outline or
 the locked limits: both SDCs hold the clock slew to 60 ps at every pin and
 corner, the tree stage puts a root buffer at the `clk` pin and mends and
 balances the tree on global routes, every timing stage reads its wires
-before its constraints, and the hold patch times both modes. Route trial 11,
-the closing run of `8ceeb09` from an empty build folder, ran to GDS and
-sign-off, and **sign-off failed** in its clock check on one port-register
-leaf: the ECO had moved 28 registers onto a BUFx4, which gave 66.6 ps of
-clock slew at TT and 44.8 ps of port skew against 44.4 ps. So **release 1.2
-is not made**. From `79817d6` the ECO moves no register, and from `9e08070`
-a port-register patch balances the leaves after the ECO on the routed wires.
-Route trial 12, the closing run of `9d7264a` with both, repeated route trial
-11 to the extracted timing before the ECO and moved no register in the ECO,
-but the session ended during the ECO's hold round, before the patch and
-sign-off. Route trial 13, the closing run of `fe0878a`, reached the hold
-patch in 3.5 hours. On its database after the port-register patch and the
-threshold-voltage stages the port registers spread 24.3 ps at SS and
-15.8 ps at FF, every clock-network pin is within 56.8 ps at SS (own checks),
-and sign-off's clock group passes all 13 items there (port skew 40.0 ps
-against 44.4 ps). The hold patch's checks failed, first on a scan-enable net
-at 334.6 ps of slew and on clock arrivals moved by coupling, and then, with
-the slew split and the literal clock-wire rule of `dacdac7`, on two clock
-nets that the split's route rewired, so no final database and no sign-off
-verdict came of it. The figures below name their run, and the run records
-of route trials 9, 11, 12 and 13 give the runs.
+before its constraints, the ECO moves no register, a slew patch splits the
+nets that the ECO's route leaves slow, a port-register patch balances the
+port registers' leaves on the routed wires, and the hold patch times both
+modes. Closing runs of these flows (route trials 11 to 14) have not yet
+given SIGNOFF PASS, so **release 1.2 is not made**.
 
-| target | specification | release 1.1 (route trial 9, final database) | route trial 11 (`8ceeb09`, final database) | status |
+Route trial 14, the closing run of `e489041` from an empty build folder,
+reached sign-off in 3 h 52 min on 12 threads, and **sign-off failed** in its
+clock check alone: six registers of one port-register leaf read 65.66 ps of
+clock slew at TT against 60 ps. Its port-register patch had resized that
+leaf's driver and routed the leaf again, and the router took the net round a
+detour (in a scratch run of the same stage, 40 to 98 um of wire). Sign-off's
+port skew passed (36.7 ps against 44.4 ps), and the own port-skew check read
+41.0 ps at SS against 30 ps. From `bf91f36` the port-register patch
+balances the leaves by swapping the threshold-voltage flavour of each
+leaf's driver and of the buffer ahead of it, which changes no wire, and
+routes only when whole delay buffers are still needed. On route trial 14's
+own slew-patched database it took the leaves from 41.2 to 20.4 ps at SS
+with 27 swaps and no route. A continuation of that database through the
+later stages is described in the route trial 14 record. The figures below
+name their run, and the run records of route trials 9 and 11 to 14 give the
+runs.
+
+| target | specification | release 1.1 (route trial 9, final database) | route trial 14 (`e489041`, final database) | status |
 |---|---|---|---|---|
-| ingress and egress rate, sustained workload | 100% | 100% and 100% (bench, `test=workload`, on the RTL); the final netlist passes every bench run in gate-level simulation | RTL unchanged | met |
+| ingress and egress rate, sustained workload | 100% | 100% and 100% (bench, `test=workload`, on the RTL); the final netlist passes every bench run in gate-level simulation | the same (sign-off's bench and gate-level checks pass) | met |
 | latency, descriptor in to decision out | at most 8 cycles | 6 cycles (bench) | RTL unchanged | met |
-| core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | +7.36 ps at SS, +137.3 ps at TT, +201.1 ps at FF (sign-off) | +11.21 ps at SS, +136.9 ps at TT, +196.6 ps at FF (sign-off) | met in 1.1 |
-| hold | WNS >= 0 | +2.85 ps at FF, +13.5 ps at TT, +23.8 ps at SS in func, and the same at FF and TT in shift (sign-off) | +3.19 ps at FF in func, +3.02 ps at FF in shift (sign-off) | met in 1.1 |
+| core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | +7.36 ps at SS, +137.3 ps at TT, +201.1 ps at FF (sign-off) | +1.53 ps at SS, +127.4 ps at TT, +192.1 ps at FF (sign-off) | met in 1.1 |
+| hold | WNS >= 0 | +2.85 ps at FF, +13.5 ps at TT, +23.8 ps at SS in func, and the same at FF and TT in shift (sign-off) | +3.22 ps at FF, +8.68 ps at TT, +19.88 ps at SS, in func and in shift (sign-off) | met in 1.1 |
 | routing | no overflow, no DRC | no global-route overflow, no router violation; sign-off's routing, DRC and LVS pass | the same | met in 1.1 |
 | data slew | 0.32 ns | sign-off's electrical check passes | sign-off's electrical check passes | met in 1.1 |
-| clock slew | 60 ps | register and macro clock pins 46.8 ps at TT (sign-off); inside the tree 103.2 ps at TT and 113.0 ps at SS (own report) | 66.6 ps at TT (sign-off fails, 17 pins); own check 89.4 ps at SS with 30 pins over, all on one leaf; every other pin within 56.3 ps at SS | open; route trial 13 before its hold patch: 56.8 ps at SS, 52.0 ps at TT (own check), 46.5 ps at TT (sign-off's clock group) |
-| port-register skew | within 30 ps | 67.6 ps at SS, 60.6 ps at FF (own check); sign-off's port skew 43.2 ps against its 44.4 ps | 66.9 ps at SS, 38.1 ps at FF (own check); sign-off 44.8 ps against 44.4 ps (fails) | open; route trial 13 before its hold patch: 24.3 ps at SS, 15.8 ps at FF (own check), sign-off 40.0 ps against 44.4 ps |
-| SLVT share | at most 25% | 3.4% (own check) | 3.1% after the threshold-voltage stage | met in 1.1 |
-| clock-gated flip-flops | at least 80% | 94.6% (own check) | RTL unchanged | met |
-| static IR drop at 1.25 x peak power | 3% (19 mV) per rail | sign-off 1.95% (13.6 mV) at the workload's 124.9 mW; 17.05 mV on VDD and 16.90 mV on VSS at 1.25 times (own IR report) | sign-off 1.96% (13.7 mV) at 125.9 mW | met in 1.1 |
-| outline | 1.5:1 at 52%, at most 23,964 um2 | 189.648 x 126.360 um (23,963.9 um2), frozen at `f3454d0`; 59.9% after the ECO | same outline; 60.0% | met |
-| cells | about 48,000 (ceiling 96,000); revised estimate 54,000 | 62,647 logic cells, 85,659 cells in all | 62,647 logic cells, 85,738 in all | see the specification, section Size |
+| clock slew | 60 ps | register and macro clock pins 46.8 ps at TT (sign-off); inside the tree 103.2 ps at TT and 113.0 ps at SS (own report) | 65.66 ps at TT on the six registers of one leaf (sign-off fails); own check 69.5 ps at SS, 65.7 ps at TT, every other pin within the limit | open |
+| port-register skew | within 30 ps | 67.6 ps at SS, 60.6 ps at FF (own check); sign-off's port skew 43.2 ps against its 44.4 ps | 41.0 ps at SS, 31.6 ps at FF (own check); sign-off 36.7 ps against 44.4 ps | open |
+| SLVT share | at most 25% | 3.4% (own check) | 2.7% (own check) | met |
+| clock-gated flip-flops | at least 80% | 94.6% (own check) | 94.6% (own check) | met |
+| static IR drop at 1.25 x peak power | 3% (19 mV) per rail | sign-off 1.95% (13.6 mV) at the workload's 124.9 mW; 17.05 mV on VDD and 16.90 mV on VSS at 1.25 times (own IR report) | sign-off 1.96% (13.7 mV) at 125.86 mW; 17.13 mV on VDD and 16.94 mV on VSS at 1.25 times (own IR report) | met |
+| outline | 1.5:1 at 52%, at most 23,964 um2 | 189.648 x 126.360 um (23,963.9 um2), frozen at `f3454d0`; 59.9% after the ECO | same outline; 59.4% placed in the final database | met |
+| cells | about 48,000 (ceiling 96,000); revised estimate 54,000 | 62,647 logic cells, 85,659 cells in all | 62,647 logic cells, 85,745 in all | see the specification, section Size |
 
 ## Status
 
@@ -76,37 +77,35 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 
 Open:
 
-- Release 1.2. Route trial 11 (`8ceeb09`) failed sign-off's clock check
-  on the one leaf that the ECO overloaded. Route trial 13 (`fe0878a`), with
-  the ECO that moves no register and the port-register patch, met both
-  clock targets before its hold patch (above), but the hold patch failed
-  its checks, so no closing run has yet given a final database of this
-  flow. On this machine a closing run reached the hold patch in 3.5 hours
-  (route trial 13), so one with sign-off and views fits in a session when
-  it starts first.
-- Slow nets after the ECO (review rows H10, S6 to S13). The ECO's hold
-  round routes the whole block and can leave a net over the 320 ps slew
-  limit (route trial 13: a BUFx5 to 73 scan-enable pins, 334.6 ps at SS).
-  Split in the hold patch (`dacdac7`), the route of the new buffers rewired
-  two clock leaf nets among the age bits (6.31 ps at SS), which its check
-  fails on. A slew-patch stage (`flow/slew_patch.tcl`) now splits such nets
-  after the ECO and ahead of the port-register patch, and the hold patch
-  adds hold buffers only. Its first version, before the review's fixes, was
-  tried on route trial 13's ECO database in a scratch folder and routed
-  clean; the stage has not run in a closing run.
-- The port-register patch can crash. In that trial its second round's
-  incremental route stopped the process (signal 11), so the stage wrote no
-  database although its first round's (29.9 ps at SS) was on disk. Its
-  catch of a failed round cannot hold a crash, and no fallback outside the
-  process exists yet. A closing run whose first round leaves more than
-  25 ps runs a second round and may stop there.
-- Setup margin: +1.35 ps at SS in route trial 13's hold patch check, against
-  release 1.1's +7.36 ps at sign-off. One endpoint stays under the
-  threshold-voltage stage's 10 ps margin with no cell left to swap.
-- The ECO's hold round routes the whole block (44 minutes in route trial
-  13): its incremental route crashed after 12,760 checkConnectivity breaks,
-  as route trial 6's had, and the make file's fallback took over (review
-  row I9, cause not known).
+- Release 1.2. Route trial 14 (`e489041`), the first closing run with the
+  slew patch and an ECO that moves no register, passed 27 sign-off checks
+  and failed the clock check on one leaf's clock slew (65.66 ps at TT). The
+  cause, a detour in the port-register patch's route of a resized leaf
+  driver, is taken out by the flavour-only port-register patch of
+  `bf91f36` to `3a86602`, which has not yet run in a closing run. On this
+  machine a closing run with sign-off takes about 3 h 50 min on 12 threads,
+  so it has to start first in a session.
+- The hold patch's route can still rewire a clock net next to its new
+  buffers (review row H8). In route trial 14 it rewired none, but in the
+  continuation on that run's database, with the flavour-balanced leaves,
+  its 17 buffers rewired one age-bit leaf net
+  (`clknet_1_1__leaf_u_leaf_tables.age_row_bits[121].row_clk`, arrivals
+  within 1.48 ps at SS), which its check fails on. Nothing yet keeps the
+  router off the clock nets.
+- The hold patch's electrical check did not report the clock pins over the
+  SDC's clock-path slew limit in route trial 14; only the own clock-slew
+  check and sign-off hold that limit. The cause is not known.
+- Setup margin: +1.53 ps at SS in route trial 14's sign-off, against
+  release 1.1's +7.36 ps. The worst path runs from `prs_ing_valid` to the
+  enable of the ingress stage-0 clock gate, whose clock arrives 185 ps
+  before the port registers' mean, from which the input budget counts.
+- The port-register patch's whole-step round routes clock nets again and
+  keeps the slew guard of review row E6, which has not yet run on a routed
+  round.
+- The ECO's hold round routes the whole block (45 minutes in route trial
+  14): its incremental route crashed in route trial 13 after 12,760
+  checkConnectivity breaks, as route trial 6's had (review row I9, cause not
+  known).
 - Port-register spread and clock slew stay listed in `signoff/pending`
   until a final database meets them. The global-route stage still delays
   nearly every leaf to the latest one (48 of 50), which raises the port
@@ -115,10 +114,9 @@ Open:
   SS alone (review row T3). The tree stage's hold repair inserts about 4,100
   buffers, where route trial 9's stopped after 45 at -73 ps on scan-enable
   pins and left the work to the ECO's hold round (4,692 there).
-- From `dacdac7` the hold patch fails on any clock net whose wire its route
-  changed (review row H8), and reports clock arrivals only. In route trial
-  11 its route left all 2,354 clock nets unchanged; in route trial 9 it
-  rewired two by pin access (0.52 ps at FF), which now fails.
+- The slew patch keeps nets whose loads lack setup for a buffer (route
+  trial 14: three nets from 329 to 345 ps), and leaves them to the
+  threshold-voltage stage's flavour swaps (review row S9).
 - Review row P5 (no macro check in the age array's row lookup) stays open.
 - One mutant survives: an inverted write clock on one leaf-table macro. The
   macro then writes half a cycle early with the same inputs, and no read of
