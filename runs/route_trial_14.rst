@@ -89,6 +89,43 @@ and the own clock-slew check 56.7 ps at SS and 52.0 ps at TT. On this run's
 slew-patched database the patch of ``3a86602`` gave the same 27 swaps and
 20.4 ps (398.5 to 418.9 ps).
 
+That database was then taken through the later stages of ``3a86602`` by
+hand, in a scratch folder, with the stages' own commands: the
+threshold-voltage stage (575 cells to SLVT, setup -45.01 to +1.03 ps), the
+hold threshold-voltage stage (63 cells to RVT), the hold patch (17 buffers
+ahead of 17 endpoints, 2 kept for setup, 34 nets routed), a finish of its
+database and ``signoff run --only clocks,slack,electrical,parasitics,corners``.
+This is not a closing run, and the other sign-off checks did not run on it.
+
+::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       13 of 13 items passed
+   slew/func/TT                46.512 ps (at most 60); 0 of 9990 pins over
+   port_skew/func/SS/core_clk  0.036598 ns (at most 0.044444)
+   port_skew/func/FF/core_clk  0.02002 ns (at most 0.044444)
+
+Setup was +1.38 ps at SS and hold +3.23 ps at FF in func and shift. The own
+port-skew check read 20.4 ps at SS and 15.8 ps at FF, and the own clock-slew
+check 56.8 ps at SS, 52.1 ps at TT and 50.3 ps at FF, on a net that no patch
+touches. Sign-off's port skew counts the macros' clock pins, the earliest of
+which (``u_flowlet.way[3].half[1].u_sram.write_enable/CLK``, 329.6 ps) sets
+its 36.6 ps.
+
+The hold patch's own checks failed, though, on its clock-wire rule (review
+row H8)::
+
+   clock wires: 1 of 2355 nets differ from the record
+     (clknet_1_1__leaf_u_leaf_tables.age_row_bits\[121\].row_clk)
+   clock arrivals at slow: largest change 1.48 ps at uplink[10].u_estimator.added[2]/CLK
+
+In route trial 14 itself the hold patch's 11 buffers rewired no clock net.
+Here its route of 17 buffers rewired one leaf net among the age bits, and
+coupling moved other arrivals by up to 1.48 ps. Nothing in the flow keeps
+the router off the clock nets yet, so a closing run of the flavour patch can
+still stop at this check.
+
 Setup margin
 ------------
 
@@ -113,9 +150,9 @@ in this run.
 Open
 ----
 
-- The clock check: the continuation's hold patch, finish and sign-off are
-  given in the continuation's own record below if they ran, and the next
-  closing run is of the flavour patch.
+- The clock check: the next closing run is of the flavour patch, which met
+  it in the continuation above.
+- The hold patch's route can rewire a clock net (the continuation above).
 - The hold patch's electrical check did not report a clock pin over the
   SDC's clock-path limit, which only the own clock-slew check and sign-off
   hold. The cause is not known.

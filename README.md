@@ -39,8 +39,13 @@ balances the leaves by swapping the threshold-voltage flavour of each
 leaf's driver and of the buffer ahead of it, which changes no wire, and
 routes only when whole delay buffers are still needed. On route trial 14's
 own slew-patched database it took the leaves from 41.2 to 20.4 ps at SS
-with 27 swaps and no route. A continuation of that database through the
-later stages is described in the route trial 14 record. The figures below
+with 27 swaps and no route. Taken by hand through the later stages of
+`3a86602` in a scratch folder, that database passed sign-off's clock,
+slack and electrical checks (clock slew 46.5 ps at TT, port skew 36.6 ps,
+setup +1.38 ps at SS, hold +3.23 ps at FF) and the own port-skew and
+clock-slew checks (20.4 ps and 56.8 ps at SS), but the hold patch's own
+check failed on one clock net that its route had rewired. That was a
+continuation, not a closing run, and no other sign-off check ran on it. The figures below
 name their run, and the run records of route trials 9 and 11 to 14 give the
 runs.
 
@@ -67,7 +72,8 @@ full size, testbench (14 runs, all passing), coverage (100% of lines, 99.7%
 of branches), mutants (96.7% of all and 100% of control mutants caught),
 constraints of both modes, the flow from synthesis to GDS, and release 1.1
 with `make signoff` from an empty build folder, its sign-off, hand-off views
-and own checks. CI passes within 20 minutes (11.5 minutes for `71a7009`).
+and own checks. CI passes within 20 minutes (654 s for `e0ad861` on a fresh
+clone with an empty HOME).
 
 RTL freeze: the RTL is frozen at `f3454d0`. The outline that the
 specification's utilization gives from its scan netlist (8,944.8 um2 of
@@ -174,8 +180,8 @@ is the project's sign-off. The ASAP7 platform is read where it is installed
 |---|---|
 | `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants beside the flow through placement (without timing weights, timing repair or the congestion estimate), the bump map against the committed one, the early sign-off of constraints and taps, and the floorplan check with its self-test (on a clean clone with an empty HOME, four threads: 11.5 minutes for `71a7009` beside the closing run of `fe0878a` in its placement stages on 12 threads, 13.5 minutes for `c7f35cc` beside route trial 10's first stages on 12 threads, 12.2 minutes for commit `ccf88f9` with the machine otherwise idle, 14.2 minutes for `84fb965` beside route trial 9's ECO hold round on 12 threads, and 17.9 minutes for `43c3dee` beside route trial 9's first stages on 12 threads and a detailed route on 8; 21.9 minutes for `04f096b`, before the congestion estimate left CI) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement (with the scan chains stitched again from it), placement repair |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree (root buffer at the `clk` pin, clock nets mended to 40 ps at SS and the port registers' leaves balanced, both on global routes), global route with repair and the same clock steps on its last route, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session; the hold round routes the whole block once for both), the slew patch (nets that the ECO's route left over the 320 ps slew limit at SS split behind buffers, with only the new nets routed), the port-register patch (the leaves balanced again on the ECO's extracted wires by delay buffers and driver sizes, with only the changed nets routed), the threshold-voltage stages for the last setup and slew misses (LVT to SLVT) and hold misses (LVT to RVT) without new wires, the hold patch (buffers ahead of the last hold endpoints under 3 ps at FF in either mode, with only their nets routed; ; its check fails on any hold miss in func or shift, a setup or electrical miss, or a clock net whose wire changed), fill and GDS |
-| `make signoff` | every stage to GDS, the whole sign-off run, the own checks and the hand-off views with their checks, which run whatever sign-off's verdict (`SIGNOFF_ARGS=--record` records the figures); route trial 9 took 3 h 39 min on 12 threads from an empty folder to GDS and 3 h 54 min to the sign-off verdict |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree (root buffer at the `clk` pin, clock nets mended to 40 ps at SS and the port registers' leaves balanced, both on global routes), global route with repair and the same clock steps on its last route, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session; the hold round routes the whole block once for both), the slew patch (nets that the ECO's route left over the 320 ps slew limit at SS split behind buffers, with only the new nets routed), the port-register patch (the leaves balanced again on the ECO's extracted wires by the flavour of each leaf's driver and of the buffer ahead of it, with no new wires, and by whole delay buffers with only their nets routed where more than 25 ps remain), the threshold-voltage stages for the last setup and slew misses (LVT to SLVT) and hold misses (LVT to RVT) without new wires, the hold patch (buffers ahead of the last hold endpoints under 3 ps at FF in either mode, with only their nets routed; its check fails on any hold miss in func or shift, a setup or electrical miss, or a clock net whose wire changed), fill and GDS |
+| `make signoff` | every stage to GDS, the whole sign-off run, the own checks and the hand-off views with their checks, which run whatever sign-off's verdict (`SIGNOFF_ARGS=--record` records the figures); route trial 14 took 3 h 52 min on 12 threads from an empty folder to the sign-off verdict |
 | `make views`, `make views-check` | the hand-off views from the final database into `build/flow/views` (GDS, LEF, Liberty late and early views and SPEF at SS, TT and FF, netlists, standalone SDCs, pin order, grid report) and their checks; `make views-check-selftest` shows each check failing on a bad input |
 | `make overview` | the layout picture at the top of this page, from the final database (give it the run's `THREADS`, or the stamps ask for the early stages again) |
 | `make own-checks` | the project's own checks; `make own-checks-selftest` shows each failing on a bad input, and runs `check-restitch`, the scan-restitching case |
