@@ -674,7 +674,11 @@ was run for the review.
        1 um stub on ``axi_clk`` (``tests/cases/clock_wire_stub.tcl``) on
        route trial 13's database after the threshold-voltage stages, the
        check in func at FF failed with "1 clock nets rewired: axi_clk",
-       beside that database's known hold miss of -3.42 ps
+       beside that database's known hold miss of -3.42 ps. In route trial 14
+       the patch rewired no clock net. In the continuation on that run's
+       database its 17 buffers rewired one age-bit leaf at a register's
+       clock pin beside a new buffer, and with two sites of padding around
+       the buffers another one, so the rule fails there. Open
    * - H10
      - The ECO's hold round routes the whole block after the setup round's
        slew split, and nothing after it splits a net. Route trial 13 left

@@ -122,9 +122,15 @@ row H8)::
 
 In route trial 14 itself the hold patch's 11 buffers rewired no clock net.
 Here its route of 17 buffers rewired one leaf net among the age bits, and
-coupling moved other arrivals by up to 1.48 ps. Nothing in the flow keeps
-the router off the clock nets yet, so a closing run of the flavour patch can
-still stop at this check.
+coupling moved other arrivals by up to 1.48 ps. The changed segments lie at
+one register's clock pin (68.8, 83.7 um), 0.3 um from a new buffer that
+abutted it, so the router had redone that pin's access. The patch was run
+again in the scratch folder with two free sites of placement padding on each
+side of every new buffer. It then rewired another age-bit leaf
+(``age_row_bits[64].row_clk``), and hold in shift at FF fell to -3.34 ps,
+so that change was not kept. Nothing in the flow keeps the router off the
+clock nets yet, so a closing run of the flavour patch can still stop at this
+check.
 
 Setup margin
 ------------

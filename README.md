@@ -94,10 +94,12 @@ Open:
 - The hold patch's route can still rewire a clock net next to its new
   buffers (review row H8). In route trial 14 it rewired none, but in the
   continuation on that run's database, with the flavour-balanced leaves,
-  its 17 buffers rewired one age-bit leaf net
-  (`clknet_1_1__leaf_u_leaf_tables.age_row_bits[121].row_clk`, arrivals
-  within 1.48 ps at SS), which its check fails on. Nothing yet keeps the
-  router off the clock nets.
+  its 17 buffers rewired one age-bit leaf net at a register's clock pin
+  next to a new buffer (`clknet_1_1__leaf_u_leaf_tables.age_row_bits[121].row_clk`,
+  arrivals within 1.48 ps at SS), which its check fails on. Two sites of
+  placement padding around the new buffers, tried once there, moved the
+  fault to another age-bit leaf. Nothing yet keeps the router off the
+  clock nets.
 - The hold patch's electrical check did not report the clock pins over the
   SDC's clock-path slew limit in route trial 14; only the own clock-slew
   check and sign-off hold that limit. The cause is not known.
