@@ -89,8 +89,8 @@ and the own clock-slew check 56.7 ps at SS and 52.0 ps at TT. On this run's
 slew-patched database the patch of ``3a86602`` gave the same 27 swaps and
 20.4 ps (398.5 to 418.9 ps).
 
-That database was then taken through the later stages of ``3a86602`` by
-hand, in a scratch folder, with the stages' own commands: the
+That database was then taken through the later stages of ``3a86602``
+outside make, in a scratch folder, with the stages' own commands: the
 threshold-voltage stage (575 cells to SLVT, setup -45.01 to +1.03 ps), the
 hold threshold-voltage stage (63 cells to RVT), the hold patch (17 buffers
 ahead of 17 endpoints, 2 kept for setup, 34 nets routed), a finish of its

@@ -39,7 +39,7 @@ balances the leaves by swapping the threshold-voltage flavour of each
 leaf's driver and of the buffer ahead of it, which changes no wire, and
 routes only when whole delay buffers are still needed. On route trial 14's
 own slew-patched database it took the leaves from 41.2 to 20.4 ps at SS
-with 27 swaps and no route. Taken by hand through the later stages of
+with 27 swaps and no route. Taken outside make through the later stages of
 `3a86602` in a scratch folder, that database passed sign-off's clock,
 slack and electrical checks (clock slew 46.5 ps at TT, port skew 36.6 ps,
 setup +1.38 ps at SS, hold +3.23 ps at FF) and the own port-skew and
