@@ -236,8 +236,15 @@ Flowlet decision
 ~~~~~~~~~~~~~~~~
 
 The descriptor looks up the set given by its set index. For each way *w*
-the entry is **live** when it is valid and ``(now - timestamp) mod 2^14 <
-GAP``. Its age is ``(now - timestamp) mod 2^14``.
+the entry's age is ``(now - timestamp) mod 2^14``, and its wrap count *n* is
+the number of edges at which bit 13 of ``now`` fell (from 1 after the edge
+before to 0 after the edge), counted up to 2, from edge *x* + 4 to edge
+*s* + 3, where *x* is the edge at which the descriptor that wrote the entry
+was taken. The entry is **live** when it is valid, its age is less than
+``GAP``, and either *n* is 0, or *n* is 1 and ``now`` is less than its
+timestamp. While ``TICK`` is not written, the age of a live entry is
+therefore its idle time in ticks, and an entry idle for 2^14 ticks or more
+is never live, however long it stays in its set.
 
 1. **Hit.** An entry with the descriptor's tag is valid, live and its path
    is eligible. The descriptor takes that path. The entry's timestamp is
@@ -275,8 +282,9 @@ Feedback pick
 ~~~~~~~~~~~~~
 
 Each ingress descriptor can carry one changed from-leaf entry back to its
-destination leaf *D*. Let *k* be the number of ingress descriptors taken since
-the core reset before this one; the search starts at path ``f = k mod 16``.
+destination leaf *D*. Let *k* be the number of ingress descriptors to leaf
+*D* taken since the core reset before this one. The search starts at path
+``f = k mod 16``.
 The descriptor uses changed row *D* as it stands after edge *s* + 3, less the
 bit that the previous descriptor clears at edge *s* + 4 (when the previous
 descriptor was taken at edge *s* - 1, went to leaf *D* and issued its clear).
@@ -292,6 +300,10 @@ than the metric sent. An issued clear takes effect at edge *s* + 5. A set at
 the same edge (an egress descriptor taken at *s* + 4) wins over the clear. As
 a result a changed bit is cleared only when the metric that was sent is the
 newest one, and no changed entry is sent twice by consecutive descriptors.
+While changed[*D*][*p*] stays set, path *p* is carried by every descriptor to
+*D* whose *f* is *p*, or by the descriptor to *D* just before it, so at least
+once in any 17 consecutive descriptors to *D*, whatever the traffic to other
+leaves.
 
 To-leaf aging
 ~~~~~~~~~~~~~
