@@ -236,15 +236,13 @@ Flowlet decision
 ~~~~~~~~~~~~~~~~
 
 The descriptor looks up the set given by its set index. For each way *w*
-the entry's age is ``(now - timestamp) mod 2^14``, and its wrap count *n* is
-the number of edges at which bit 13 of ``now`` fell (from 1 after the edge
-before to 0 after the edge), counted up to 2, from edge *x* + 4 to edge
-*s* + 3, where *x* is the edge at which the descriptor that wrote the entry
-was taken. The entry is **live** when it is valid, its age is less than
-``GAP``, and either *n* is 0, or *n* is 1 and ``now`` is less than its
-timestamp. While ``TICK`` is not written, the age of a live entry is
-therefore its idle time in ticks, and an entry idle for 2^14 ticks or more
-is never live, however long it stays in its set.
+the entry's age is ``(now - timestamp) mod 2^14``, and its turn count *n* is
+the number of edges at which bit 13 of ``now`` changed, counted up to 2, from
+edge *x* + 4 to edge *s* + 3, where *x* is the edge at which the descriptor
+that wrote the entry was taken. The entry is **live** when it is valid, *n* is
+at most 1 and its age is less than ``GAP``. While ``TICK`` is not written, an
+entry is therefore live exactly when it has been idle for fewer than ``GAP``
+ticks, however long it stays in its set, because ``GAP`` is below 2^13.
 
 1. **Hit.** An entry with the descriptor's tag is valid, live and its path
    is eligible. The descriptor takes that path. The entry's timestamp is
@@ -371,7 +369,7 @@ Every register is 32 bits wide at a word address. Bits not named read as 0.
      - ``GAP``
      - RW
      - 0x0100
-     - [13:0] flowlet gap in ticks
+     - [12:0] flowlet gap in ticks
    * - 0x00C
      - ``TICK``
      - RW

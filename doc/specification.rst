@@ -57,7 +57,7 @@ Units
    * - ``lb_flowlet_table``
      - address and write registers at the macros, read capture, forwarding
        of write-backs in flight, tag compare, expiry, victim choice,
-       write-back
+       write-back, young halves of every set and retirement of old entries
    * - ``lb_path_select``
      - per-path ``max(local, remote)``, eligibility, least cost with rotating
        start
@@ -65,7 +65,8 @@ Units
      - to-leaf and from-leaf macro interfaces, forwarding of the egress write
        that meets a read, age bits and the aging pass
    * - ``lb_changed_bits``
-     - 128 x 16 changed-bit flip-flops, row read, set and clear
+     - 128 x 16 changed-bit flip-flops, row read, set and clear, feedback
+       search start of every leaf
    * - ``lb_feedback_select``
      - the feedback entry for the destination leaf, changed entries first,
        clear cancellation
@@ -150,7 +151,8 @@ Memories
      - 16 paths x (metric 3, spare 1)
 
 A flowlet set index is 9 bits of the hash: macro select, row and half. A lookup
-reads only the addressed macro of each way and writes one 32-bit half by mask.
+reads only the addressed macro of each way and writes one 32-bit half by mask,
+or only the timestamp of a half when it retires an old entry.
 The macros are 1R1W with separate read and write clocks, both on ``core_clk``.
 The write data of a way is 32 bits driven to both halves of the word, and a
 half select drives all 64 mask pins. A leaf table is written one 4-bit field
@@ -222,6 +224,30 @@ row at *V* + 1. Feedback landing at *V* + 1 still wins, a self-test clear at
 *V* drops the held visit, and the I3 row read adds the held visit back, so the
 age bits behave exactly as the interface states.
 
+**Flowlet age.** The timestamp has 14 bits and no spare bit sits beside it,
+so the age ``(now - timestamp) mod 2^14`` is exact only for entries written
+in the current or the previous half of the timestamp range. Each set keeps two
+flip-flops, one for each value of timestamp bit 13, that say which of its
+entries are young in that sense. A write-back makes the whole set young, and
+it retires every valid entry that its lookup found old by writing only the
+timestamp, as the start of the half that ``now`` is not in. Such an entry
+reads at least 2^13 old, which no gap reaches (``GAP`` has 13 bits), until the
+top bit of ``now`` turns, and from then on it is old. The first turn of the top
+bit of ``now`` after a write-back keeps only the half that ``now`` had, and the
+second clears both. The set's flip-flops change at the edge that writes its
+write-back into the macros, and a lookup reads them in I2 with the macros, so
+a lookup sees either both the old entries and the old halves or both new. The
+write-back register and its three copies carry the turns of their entry, so
+a forwarded entry is judged the same way.
+
+**Feedback start.** The search start of each leaf is a 4-bit count in the
+leaf's changed-bit row, stepped by the row select of the clear, which marks the
+descriptor leaving I5. I3 reads the count of the descriptor's leaf and adds
+the descriptor in I5, and I4 adds the descriptor in I5 then, when it goes to
+the same leaf. A leaf's start therefore steps once for each of its own
+descriptors, and a changed entry cannot be passed over for ever by traffic to
+other leaves.
+
 **Path choice.** Each of the 16 costs carries one more bit, set when its path
 lies below the start index, and a balanced tree of four levels compares cost
 and that bit and keeps the lower path on a tie. The first path at or after the
@@ -252,13 +278,13 @@ Size
    * - ``lb_ingress``
      - 1,500
    * - ``lb_flowlet_table``
-     - 6,000
+     - 9,000
    * - ``lb_path_select``
      - 700
    * - ``lb_leaf_tables`` with the age array
      - 8,500
    * - ``lb_changed_bits``
-     - 6,500
+     - 7,500
    * - ``lb_feedback_select``
      - 400
    * - ``lb_rate_estimator`` (16)
@@ -270,7 +296,7 @@ Size
    * - ``lb_bist``
      - 4,000
    * - total
-     - 40,600
+     - 44,600
 
 ASAP7 mapping has run 1.3 to 1.7 times a generic count on similar designs,
 so synthesis should give 53,000 to 69,000 logic cells, against the plan's

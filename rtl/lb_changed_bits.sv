@@ -15,7 +15,8 @@ module lb_changed_bits
   input  logic [PATHS-1:0] clear_path,
   input  logic clear_all,
 
-  output logic [PATHS-1:0] changed_row
+  output logic [PATHS-1:0] changed_row,
+  output logic [3:0] leaf_start
 );
 
   logic read_select_clk;
@@ -28,7 +29,9 @@ module lb_changed_bits
   logic [15:0] clear_high;
 
   logic [PATHS-1:0] changed [LEAVES];
+  logic [3:0] start_count [LEAVES];
   logic [PATHS-1:0] set_field;
+  logic start_leaving;
 
   // row selects, decoded a stage ahead
   lb_clock_gate u_read_select_gate (
@@ -111,7 +114,30 @@ module lb_changed_bits
       end
     end
 
+    // descriptors to this leaf, counted as they leave I5
+    // the clear select is the I5 descriptor's leaf with its valid, so it counts them whether or
+    // not a clear is issued. A self-test leaves the count.
+    logic [3:0] count;
+
+    always_ff @(posedge bits_clk) begin
+      if (reset) begin
+        count <= '0;
+      end else if (clear_row) begin
+        count <= count + 1'b1;
+      end
+    end
+
     assign changed[r] = bits;
+    assign start_count[r] = count;
+  end
+
+  // I3 search start of the leaf
+  // the descriptor in I5 leaves at the edge that loads the start, so it is added here, and the
+  // one in I4 is added by the feedback pick.
+  assign start_leaving = clear_low[stage2_leaf[2:0]] & clear_high[stage2_leaf[6:3]];
+
+  always_ff @(posedge read_select_clk) begin
+    leaf_start <= start_count[stage2_leaf] + 4'(start_leaving);
   end
 
   // I4 row read, as it stands after edge s+3

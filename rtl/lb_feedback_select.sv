@@ -15,6 +15,7 @@ module lb_feedback_select
   input  logic [6:0] stage4_leaf,
 
   input  logic [PATHS-1:0] changed_row,
+  input  logic [3:0] leaf_start,
   input  logic [3*PATHS-1:0] from_leaf_metric,
 
   output logic [3:0] feedback_path,
@@ -23,8 +24,7 @@ module lb_feedback_select
   output logic [PATHS-1:0] clear_path
 );
 
-  logic [3:0] start;
-  logic [3:0] next_start;
+  logic [3:0] search_start;
   logic [PATHS-1:0] ahead;
   logic [2*PATHS-1:0] search;
   logic [2*PATHS-1:0] first_search;
@@ -43,23 +43,13 @@ module lb_feedback_select
   logic first_removed;
   logic [PATHS-1:0] picked;
 
-  // search start
-  // descriptors are counted as they leave I5, which gives the same k as counting at the input
-  // because the pipeline never drops or reorders one.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      start <= '0;
-    end else begin
-      start <= start + 4'(stage4_valid);
-    end
-  end
-
   // I4 first and second changed paths in search order
-  // the descriptor in I5 moves the start at edge s+4, so the order is taken from the start after it.
-  // The low half of the search vector holds the paths at or after the start and the high half the
-  // paths before it, so bit order is search order.
-  assign next_start = start + 4'(stage4_valid);
-  assign ahead = {PATHS{1'b1}} << next_start;
+  // the leaf's descriptors are counted as they leave I5, which gives the same k as counting at the
+  // input because the pipeline never drops or reorders one. The one in I5 now is still to be
+  // counted. The low half of the search vector holds the paths at or after the start and the high
+  // half the paths before it, so bit order is search order.
+  assign search_start = leaf_start + 4'(same_leaf);
+  assign ahead = {PATHS{1'b1}} << search_start;
   assign search = {changed_row & ~ahead, changed_row & ahead};
 
   // the counts of changed paths up to each position, saturating at two, come from one

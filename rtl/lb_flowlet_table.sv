@@ -43,10 +43,18 @@ module lb_flowlet_table
 );
 
   localparam int WAYS = FLOWLET_WAYS;
+  localparam int SETS = 1 << SET_BITS;
+  localparam int GROUPS = SETS / 4;
 
   logic [CYCLE_COUNT_BITS-1:0] cycle_count;
   logic [TIMESTAMP_BITS-1:0] now;
   logic [TIMESTAMP_BITS:0] negated_gap;
+  logic half_last;
+  logic turned;
+  logic [1:0] kept [SETS];
+  logic [1:0] kept2;
+  logic [1:0] kept3;
+  logic [1:0] young_halves;
 
   logic read_request;
   logic [6:0] read_row_next;
@@ -74,17 +82,29 @@ module lb_flowlet_table
   logic [WAYS-1:0] write_back_way;
   logic [SET_BITS-1:0] write_back_set;
   flowlet_entry_t write_back_entry;
+  logic [1:0] write_back_turns;
+  logic [1:0] write_back_kept;
+  logic write_back_half;
+  logic [WAYS-1:0] write_back_retire;
   logic [WAYS-1:0] history1_way;
   flowlet_entry_t history1_entry;
+  logic [1:0] history1_turns;
   logic [WAYS-1:0] history2_way;
   flowlet_entry_t history2_entry;
+  logic [1:0] history2_turns;
   logic [WAYS-1:0] history3_way;
   flowlet_entry_t history3_entry;
+  logic [1:0] history3_turns;
+  logic update_valid;
+  logic update_clk;
+  logic [SET_BITS-1:0] update_set;
+  logic [1:0] update_kept;
   logic history1_clk;
   logic history2_clk;
   logic history3_clk;
 
   logic [WAYS-1:0] way_valid4;
+  logic [WAYS-1:0] way_old4;
   logic [WAYS-1:0] way_match4;
   logic [WAYS-1:0] way_live4;
   logic [WAYS-1:0] way_eligible4;
@@ -102,6 +122,7 @@ module lb_flowlet_table
   logic [WAYS-1:0] first_invalid;
   logic [WAYS-1:0] first_expired;
   logic [WAYS-1:0] victim;
+  logic [WAYS-1:0] retire;
   logic [3:0] hit_path;
   logic any_match;
   logic any_invalid;
@@ -122,6 +143,35 @@ module lb_flowlet_table
 
   assign now = TIMESTAMP_BITS'(cycle_count >> tick_shift);
   assign negated_gap = {1'b1, {TIMESTAMP_BITS{1'b0}}} - {1'b0, gap};
+
+  // turns of the top bit of now
+  // an entry is young while the top bit of now has turned at most once since its write, and only
+  // then is its age exact. A gap is below 2^13, so an entry that is not young is expired.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      half_last <= 1'b0;
+    end else begin
+      half_last <= now[TIMESTAMP_BITS-1];
+    end
+  end
+
+  assign turned = half_last ^ now[TIMESTAMP_BITS-1];
+
+  // turns of an in-flight entry, thermometer coded
+  // every such register holds the turns up to the edge before its load, and counted() adds the
+  // turn at the edge that starts the cycle.
+  function automatic logic [1:0] counted(logic [1:0] turns);
+    return {turns[1] | (turns[0] & turned), turns[0] | turned};
+  endfunction
+
+  // young halves of a set
+  // bit h is set while entries whose timestamp has top bit h are young. A write-back leaves every
+  // entry of its set young, both halves, and the first turn keeps only the half that now had.
+  function automatic logic [1:0] aged(logic [1:0] halves);
+    logic both;
+    both = &halves;
+    return turned ? {both & half_last, both & ~half_last} : halves;
+  endfunction
 
   // read request, ahead of the address registers
   assign read_request = test_active ? test_read_enable : stage0_valid;
@@ -191,6 +241,20 @@ module lb_flowlet_table
   always_ff @(posedge write_back_clk) begin
     write_back_set <= stage4_key[SET_BITS-1:0];
     write_back_entry <= new_entry;
+    write_back_turns <= counted(2'b00);
+    write_back_kept <= aged(2'b11);
+    write_back_half <= now4[TIMESTAMP_BITS-1];
+  end
+
+  // old entries of the set, retired with the write-back
+  // a retired entry's timestamp is the start of the other half of now, which reads at least 2^13
+  // old until the top bit of now turns, and after that the entry is not young.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_back_retire <= '0;
+    end else begin
+      write_back_retire <= write_back ? retire : '0;
+    end
   end
 
   // write-backs still in flight at distances 3 to 5
@@ -215,6 +279,7 @@ module lb_flowlet_table
 
   always_ff @(posedge history1_clk) begin
     history1_entry <= write_back_entry;
+    history1_turns <= counted(write_back_turns);
   end
 
   lb_clock_gate u_history2_gate (
@@ -226,6 +291,7 @@ module lb_flowlet_table
 
   always_ff @(posedge history2_clk) begin
     history2_entry <= history1_entry;
+    history2_turns <= counted(history1_turns);
   end
 
   lb_clock_gate u_history3_gate (
@@ -237,7 +303,66 @@ module lb_flowlet_table
 
   always_ff @(posedge history3_clk) begin
     history3_entry <= history2_entry;
+    history3_turns <= counted(history2_turns);
   end
+
+  // young halves of every set, in flops beside the macros
+  // a set's halves change at the edge that writes its write-back and retirements into the macros,
+  // and a lookup reads them in I2, as the macros read. A lookup that reads the macros before that
+  // edge gets the halves from before it, so the two always agree.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= |write_back_way;
+    end
+  end
+
+  lb_clock_gate u_update_gate (
+    .clk          (clk),
+    .enable       (|write_back_way),
+    .test_enable  (test_enable),
+    .gated_clk    (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_set <= write_back_set;
+    update_kept <= aged(write_back_kept);
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : kept_group
+    logic group_update;
+    logic group_clk;
+
+    assign group_update = update_valid & (update_set[SET_BITS-1:2] == 7'(g));
+
+    lb_clock_gate u_kept_gate (
+      .clk          (clk),
+      .enable       (turned | group_update),
+      .test_enable  (test_enable),
+      .gated_clk    (group_clk)
+    );
+
+    for (genvar j = 0; j < 4; j++) begin : set
+      logic [1:0] halves;
+
+      always_ff @(posedge group_clk) begin
+        halves <= aged(group_update && update_set[1:0] == 2'(j) ? update_kept : halves);
+      end
+
+      assign kept[4 * g + j] = halves;
+    end
+  end
+
+  always_ff @(posedge neighbour_clk) begin
+    kept2 <= aged(kept[stage1_key[SET_BITS-1:0]]);
+  end
+
+  always_ff @(posedge delay_clk) begin
+    kept3 <= aged(kept2);
+  end
+
+  assign young_halves = aged(kept3);
 
   // I4 register bank
   lb_clock_gate u_decision_gate (
@@ -247,6 +372,7 @@ module lb_flowlet_table
     .gated_clk    (decision_clk)
   );
 
+  // the previous descriptor's entry has seen one edge since its timestamp, so it is young
   assign previous_age = now - now4;
 
   always_ff @(posedge decision_clk) begin
@@ -272,7 +398,9 @@ module lb_flowlet_table
     logic [1:0] write_enable;
     logic [6:0] write_row;
     logic [1:0] write_half;
+    logic write_stamp_only;
     flowlet_entry_t write_data;
+    flowlet_entry_t retired;
 
     logic read_clk;
     logic write_clk;
@@ -284,6 +412,10 @@ module lb_flowlet_table
     flowlet_entry_t entry;
     logic [TIMESTAMP_BITS-1:0] stored_age;
     logic [TIMESTAMP_BITS-1:0] forwarded_age;
+    logic [1:0] forwarded_turns;
+    logic [1:0] forwarded_count;
+    logic forwarded_young;
+    logic stored_young;
     logic [TIMESTAMP_BITS+1:0] margin_now;
     logic [TIMESTAMP_BITS+1:0] margin_stamp;
     logic [TIMESTAMP_BITS+1:0] margin_gap;
@@ -316,9 +448,14 @@ module lb_flowlet_table
     end
 
     // write channel
-    assign write_request = test_active ? test_write_enable : write_back_way[w];
-    assign write_enable_next[0] = test_active ? test_write_enable : write_back_way[w] & ~write_back_set[MACRO_SELECT_BIT];
-    assign write_enable_next[1] = test_active ? test_write_enable : write_back_way[w] & write_back_set[MACRO_SELECT_BIT];
+    assign write_request = test_active ? test_write_enable : write_back_way[w] | write_back_retire[w];
+    assign write_enable_next[0] = test_active ? test_write_enable : write_request & ~write_back_set[MACRO_SELECT_BIT];
+    assign write_enable_next[1] = test_active ? test_write_enable : write_request & write_back_set[MACRO_SELECT_BIT];
+
+    assign retired.valid = 1'b0;
+    assign retired.path = '0;
+    assign retired.tag = '0;
+    assign retired.timestamp = {~write_back_half, {(TIMESTAMP_BITS-1){1'b0}}};
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -339,11 +476,13 @@ module lb_flowlet_table
       if (test_active) begin
         write_row <= test_write_row;
         write_half <= 2'b11;
+        write_stamp_only <= 1'b0;
         write_data <= {32{test_write_ones}};
       end else begin
         write_row <= write_back_set[ROW_LSB +: 7];
         write_half <= write_back_set[ENTRY_SELECT_BIT] ? 2'b10 : 2'b01;
-        write_data <= write_back_entry;
+        write_stamp_only <= ~write_back_way[w];
+        write_data <= write_back_way[w] ? write_back_entry : retired;
       end
     end
 
@@ -360,7 +499,8 @@ module lb_flowlet_table
         .write_enable   (write_enable[h]),
         .write_address  (write_row),
         .write_data     ({write_data, write_data}),
-        .write_mask     ({{32{write_half[1]}}, {32{write_half[0]}}})
+        .write_mask     ({{(32-TIMESTAMP_BITS){write_half[1] & ~write_stamp_only}}, {TIMESTAMP_BITS{write_half[1]}},
+                          {(32-TIMESTAMP_BITS){write_half[0] & ~write_stamp_only}}, {TIMESTAMP_BITS{write_half[0]}}})
       );
 
       lb_clock_gate u_capture_gate (
@@ -389,14 +529,19 @@ module lb_flowlet_table
       forwarding = 1'b1;
       if (set_equal3[2] & write_back_way[w]) begin
         forwarded = write_back_entry;
+        forwarded_turns = write_back_turns;
       end else if (set_equal3[3] & history1_way[w]) begin
         forwarded = history1_entry;
+        forwarded_turns = history1_turns;
       end else if (set_equal3[4] & history2_way[w]) begin
         forwarded = history2_entry;
+        forwarded_turns = history2_turns;
       end else if (set_equal3[5] & history3_way[w]) begin
         forwarded = history3_entry;
+        forwarded_turns = history3_turns;
       end else begin
         forwarded = history3_entry;
+        forwarded_turns = history3_turns;
         forwarding = 1'b0;
       end
     end
@@ -423,10 +568,16 @@ module lb_flowlet_table
     assign stored_live = stored_wrapped ? stored_margin[TIMESTAMP_BITS+1:TIMESTAMP_BITS] == 2'b00
                                         : ~stored_margin[TIMESTAMP_BITS+1];
 
+    assign stored_young = young_halves[stored.timestamp[TIMESTAMP_BITS-1]];
+    assign forwarded_count = counted(forwarded_turns);
+    assign forwarded_young = ~forwarded_count[1];
+
     always_ff @(posedge decision_clk) begin
       way_valid4[w] <= entry.valid;
+      way_old4[w] <= entry.valid & ~(forwarding ? forwarded_young : stored_young);
       way_match4[w] <= entry.valid & (entry.tag == stage3_key[TAG_LSB +: TAG_BITS]);
-      way_live4[w] <= entry.valid & (forwarding ? forwarded_age < gap : stored_live);
+      way_live4[w] <= entry.valid & (forwarding ? (forwarded_age < gap) & forwarded_young
+                                                : stored_live & stored_young);
       way_eligible4[w] <= eligible[entry.path];
       way_age4[w] <= forwarding ? forwarded_age : stored_age;
       way_path4[w] <= entry.path;
@@ -497,6 +648,9 @@ module lb_flowlet_table
       victim = oldest;
     end
   end
+
+  // the previous descriptor's write-back rewrote its way, and its retirements are old here too
+  assign retire = way_old4 & ~corrected & ~victim;
 
   // I5 decision
   assign hit = |(match & live & path_eligible);

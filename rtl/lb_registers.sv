@@ -55,7 +55,7 @@ module lb_registers (
   logic [LANES-1:0] lane_clock;
   logic             response_clock;
   logic [7:0]       gap_low;
-  logic [5:0]       gap_high;
+  logic [4:0]       gap_high;
   logic [7:0]       eligible_low;
   logic [7:0]       eligible_high;
   logic [7:0]       decay_interval_low;
@@ -135,9 +135,9 @@ module lb_registers (
 
   always_ff @(posedge lane_clock[2]) begin
     if (reset) begin
-      gap_high <= 6'h01;
+      gap_high <= 5'h01;
     end else begin
-      gap_high <= request_write_data[13:8];
+      gap_high <= request_write_data[12:8];
     end
   end
 
@@ -234,7 +234,7 @@ module lb_registers (
     end
   end
 
-  assign gap = {gap_high, gap_low};
+  assign gap = {1'b0, gap_high, gap_low};
   assign eligible = {eligible_high, eligible_low};
   assign decay_interval = {decay_interval_high, decay_interval_low};
   assign aging_interval = {aging_interval_high, aging_interval_low};

@@ -89,6 +89,7 @@ module leaf_lb
   logic feedback_sent;
   logic [PATHS-1:0] clear_path;
   logic [PATHS-1:0] changed_row;
+  logic [3:0] leaf_start;
 
   logic [3*PATHS-1:0] remote_metric;
   logic [3*PATHS-1:0] from_leaf_metric;
@@ -331,7 +332,8 @@ module leaf_lb
     .stage3_valid   (stage3_valid),
     .clear_path     (clear_path),
     .clear_all      (test_clear),
-    .changed_row    (changed_row)
+    .changed_row    (changed_row),
+    .leaf_start     (leaf_start)
   );
 
   lb_feedback_select u_feedback_select (
@@ -346,6 +348,7 @@ module leaf_lb
     .stage4_valid      (stage4_valid),
     .stage4_leaf       (stage4_leaf),
     .changed_row       (changed_row),
+    .leaf_start        (leaf_start),
     .from_leaf_metric  (from_leaf_metric),
     .feedback_path     (feedback_path),
     .feedback_metric   (feedback_metric),
