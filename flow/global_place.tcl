@@ -201,7 +201,7 @@ foreach channel $channels {
 # stays within two rows and each column's read tree stands in the gap beside its column. The
 # flops stay fixed during global placement, like the channel registers, and are free for
 # repair and detailed placement.
-proc array_bits {gate_pattern} {
+proc array_bits {gate_pattern flop_pattern} {
   # rows as lists of flops ordered by bit, from the loads of each row clock gate
   set rows [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -210,8 +210,9 @@ proc array_bits {gate_pattern} {
     set flops {}
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
       set load [$iterm getInst]
-      if {[is_flop $load] && [[$iterm getMTerm] getName] eq "CLK"} {
-        regexp {\[([0-9]+)\]$} [string map {\\ ""} [$load getName]] -> index
+      set load_name [string map {\\ ""} [$load getName]]
+      if {[is_flop $load] && [[$iterm getMTerm] getName] eq "CLK" && [regexp $flop_pattern $load_name]} {
+        regexp {\[([0-9]+)\]$} $load_name -> index
         lappend flops [list $index $load]
       }
     }
@@ -232,7 +233,8 @@ foreach macro $macros {
     set leaf_west [expr {min($leaf_west, [$box xMin])}]
   }
 }
-set array_rows [array_bits {^u_changed_bits\.row\[([0-9]+)\]\.u_row_gate\.u_gate$}]
+# the row gate also clocks the leaf's search-start count, which placement is left to place
+set array_rows [array_bits {^u_changed_bits\.row\[([0-9]+)\]\.u_row_gate\.u_gate$} {^u_changed_bits\.changed\[}]
 set bits_per_row 8
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
@@ -438,7 +440,7 @@ puts "changed-bit array: $placed of $total first-level read gates at their bits"
 # its clock-slew misses. The age bits are laid out like the changed bits, between the leaf-table
 # pairs and east of them: array row r on one placement row, with a free row after every third,
 # and bit i at a sixteenth of the width.
-set age_rows [array_bits {^u_leaf_tables\.age_row_bits\[([0-9]+)\]\.u_row_gate\.u_gate$}]
+set age_rows [array_bits {^u_leaf_tables\.age_row_bits\[([0-9]+)\]\.u_row_gate\.u_gate$} {.}]
 set south_top 0
 set north_bottom [$core yMax]
 foreach macro $macros {
