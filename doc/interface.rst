@@ -330,17 +330,17 @@ bits. Reports are taken at every edge after *R*. A report taken at edge *t*
 (``ul_tx_valid[i]`` high) adds its bytes to *X* at edge *t* + 1, saturating
 at ``2^24 - 1``. A decay timer, which works
 like the aging timer with the interval ``DECAY.interval``, decays every
-accumulator at its visits: ``X <- X - (X >> DECAY.shift) + bytes``. The local
-metric after edge *e* is ``min(7, X >> DECAY.quant)`` of the accumulator after
-edge *e* - 1.
+accumulator at its visits: ``X <- X - (X >> DECAY.shift) + bytes``,
+saturating likewise. The local metric after edge *e* is ``min(7, X >>
+DECAY.quant)`` of the accumulator and ``DECAY.quant`` after edge *e* - 1.
 
 Counters
 ~~~~~~~~
 
 Every counter is 32 bits and wraps. The ingress descriptor taken at edge *s*
 is counted at edge *s* + 7, and the egress descriptor taken at edge *t* at
-edge *t* + 2. A write of 1 to ``COUNTER_CLEAR`` bit 0 zeroes every counter at
-its apply edge, and an increment at that edge is lost.
+edge *t* + 2. A write of 1 to ``COUNTER_CLEAR`` bit 0 zeroes every counter
+(offsets 0x040 to 0x1BC) at its apply edge, and an increment at that edge is lost.
 
 Registers
 ---------
@@ -487,7 +487,8 @@ hold back a read. Here *a* + 1 is the next AXI edge, two core edges later.
 
 A write is applied at the first AXI edge after its handshake, and
 ``axi_bvalid`` rises at that edge. A read samples the register at the first
-AXI edge after its handshake (a counter one core cycle earlier), and
+AXI edge after its handshake (a counter, at offsets 0x040 to 0x1BC, one core
+cycle earlier), and
 ``axi_rvalid`` rises one AXI edge later. A counter read returns the count
 before its sampling edge. ``axi_wstrb`` selects the bytes written. Responses
 are held until accepted. The slave is idle again from the edge at which the
@@ -507,7 +508,8 @@ reset, and *R* = *E* + 1 the edge at which the core reset is released
 internally. Every row of every memory is then written to zero, and the
 changed and age bits are zero. ``prs_ing_ready`` and ``prs_egr_ready`` are
 first high in the cycle after edge *R* + 130, so the first descriptor can be
-taken at edge *R* + 131.
+taken at edge *R* + 131. ``STATUS[0]`` reads 1 from the cycle after edge *R*
+to the cycle that ends at edge *R* + 130.
 
 A self-test starts at an edge *B* at which ``bist_start`` is sampled 1, was
 sampled 0 at edge *B* - 1, and both readys are high (its reset value is taken
@@ -524,7 +526,7 @@ reads 1 from the cycle after edge *B* to the cycle that ends at edge *B* +
 920, and ``bist_done`` and ``bist_fail`` are low from the cycle after edge
 *B*. Every table is zero afterwards,
 as after initialization; counters, registers, the cycle count, the timers and
-the feedback start are not changed. ``bist_done`` and ``bist_fail`` are
+the feedback start counts are not changed. ``bist_done`` and ``bist_fail`` are
 cleared at the start of the next self-test and by the core reset.
 
 Resets
@@ -563,7 +565,10 @@ take place at the fourth.
 
 The AXI outputs are not gated by ``rst_n``, because a valid that falls
 without a handshake breaks the AXI protocol. The core is in reset from the
-second edge that samples ``rst_n`` low up to edge *R*. The slave takes no new
+second edge that samples ``rst_n`` low up to edge *R*. The core is in reset at
+an AXI edge from the third edge that samples ``rst_n`` low up to and including
+edge *R*. ``bist_done``, ``bist_fail`` and ``tm_ing_desc`` are 0 from the cycle
+after the third edge that samples ``rst_n`` low. The slave takes no new
 request while it sees the core in reset at its sampling edge, and it holds
 every raised ``axi_bvalid`` and ``axi_rvalid`` until accepted. A request gets
 SLVERR (read data 0, no write) when the core is in reset at any AXI edge from

@@ -10,12 +10,13 @@ register-file macros, placed eight times by the chip top.
 
 ![leaf_lb, route trial 9: twelve register-file macros in six pairs, cell rows, the reserved M7 bands and the M8/M9 supply straps](runs/route_trial_9_overview.png)
 
-Release 1.1 (commit `0cd27fd`) is **signed off**: route trial 9, `make
-signoff THREADS=12 SIGNOFF_ARGS=--record` from an empty build folder (RTL
-`f3454d0`), gave **SIGNOFF PASS** with 28 checks passed and none open, and
-the picture above is its layout. Its tree met sign-off's clock check at the
-register and macro clock pins, but read up to 113.0 ps of clock slew at SS
-inside the tree, and its port registers spread over 67.6 ps.
+Release 1.1 (commit `0cd27fd`) gave **SIGNOFF PASS** and is **not signed
+off**, because the own port-skew check failed on it (67.6 ps at SS against
+30 ps). Route trial 9, `make signoff THREADS=12 SIGNOFF_ARGS=--record` from
+an empty build folder (RTL `f3454d0`), gave SIGNOFF PASS with 28 checks
+passed and none open, and the picture above is its layout. Its tree met
+sign-off's clock check at the register and macro clock pins, but read up to
+113.0 ps of clock slew at SS inside the tree.
 
 The flow has changed since then, without touching the RTL, the outline or
 the locked limits: both SDCs hold the clock slew to 60 ps at every pin and
@@ -70,9 +71,10 @@ runs.
 Closed: specification and interface, review tables, reference model, RTL at
 full size, testbench (14 runs, all passing), coverage (100% of lines, 99.7%
 of branches), mutants (96.7% of all and 100% of control mutants caught),
-constraints of both modes, the flow from synthesis to GDS, and release 1.1
-with `make signoff` from an empty build folder, its sign-off, hand-off views
-and own checks. CI passes within 20 minutes (654 s for `e0ad861` on a fresh
+constraints of both modes and the flow from synthesis to GDS. Release 1.1
+gave SIGNOFF PASS with `make signoff` from an empty build folder, and its
+hand-off views and their checks passed, but it is not signed off, because
+the own port-skew check failed on it. CI passes within 20 minutes (654 s for `e0ad861` on a fresh
 clone with an empty HOME).
 
 RTL freeze: the RTL is frozen at `f3454d0`. The outline that the
