@@ -707,12 +707,12 @@ was run for the review.
 Faults found after release 1.1
 ------------------------------
 
-Release 1.1 (route trial 9) was signed off, but its clock tree missed the
-specification inside the tree, and its flow timed some stages against other
-port constraints than sign-off. Each row was fixed in the flow. Route trial
-10, the closing run meant for release 1.2, stopped in the ECO's hold round
-(row C6), and route trial 11 failed sign-off's clock check on one leaf that
-the ECO had overloaded (row C7).
+Release 1.1 (route trial 9) gave SIGNOFF PASS, but the own port-skew check
+failed on it, its clock tree missed the specification inside the tree, and its
+flow timed some stages against other port constraints than sign-off. Each row
+was fixed in the flow. Route trial 10, the closing run meant for release 1.2,
+stopped in the ECO's hold round (row C6), and route trial 11 failed sign-off's
+clock check on one leaf that the ECO had overloaded (row C7).
 
 .. list-table::
    :header-rows: 1
