@@ -238,7 +238,10 @@ second clears both. The set's flip-flops change at the edge that writes its
 write-back into the macros, and a lookup reads them in I2 with the macros, so
 a lookup sees either both the old entries and the old halves or both new. The
 write-back register and its three copies carry the turns of their entry, so
-a forwarded entry is judged the same way.
+a forwarded entry is judged the same way. A retirement at distance 5 lands on
+the read edge, where the macro returns the complement of the written
+timestamp bits, so I4 takes that way as old from the copies of the
+retirement mask, which follow the write-back register like its way.
 
 **Feedback start.** The search start of each leaf is a 4-bit count in the
 leaf's changed-bit row, stepped by the row select of the clear, which marks the

@@ -89,12 +89,15 @@ module lb_flowlet_table
   logic [WAYS-1:0] history1_way;
   flowlet_entry_t history1_entry;
   logic [1:0] history1_turns;
+  logic [WAYS-1:0] history1_retire;
   logic [WAYS-1:0] history2_way;
   flowlet_entry_t history2_entry;
   logic [1:0] history2_turns;
+  logic [WAYS-1:0] history2_retire;
   logic [WAYS-1:0] history3_way;
   flowlet_entry_t history3_entry;
   logic [1:0] history3_turns;
+  logic [WAYS-1:0] history3_retire;
   logic update_valid;
   logic update_clk;
   logic [SET_BITS-1:0] update_set;
@@ -263,10 +266,16 @@ module lb_flowlet_table
       history1_way <= '0;
       history2_way <= '0;
       history3_way <= '0;
+      history1_retire <= '0;
+      history2_retire <= '0;
+      history3_retire <= '0;
     end else begin
       history1_way <= write_back_way;
       history2_way <= history1_way;
       history3_way <= history2_way;
+      history1_retire <= write_back_retire;
+      history2_retire <= history1_retire;
+      history3_retire <= history2_retire;
     end
   end
 
@@ -416,6 +425,7 @@ module lb_flowlet_table
     logic [1:0] forwarded_count;
     logic forwarded_young;
     logic stored_young;
+    logic retiring;
     logic [TIMESTAMP_BITS+1:0] margin_now;
     logic [TIMESTAMP_BITS+1:0] margin_stamp;
     logic [TIMESTAMP_BITS+1:0] margin_gap;
@@ -568,16 +578,19 @@ module lb_flowlet_table
     assign stored_live = stored_wrapped ? stored_margin[TIMESTAMP_BITS+1:TIMESTAMP_BITS] == 2'b00
                                         : ~stored_margin[TIMESTAMP_BITS+1];
 
+    // a retirement at distance 5 lands on the read edge, so the stored timestamp is not valid then,
+    // and the entry is old
     assign stored_young = young_halves[stored.timestamp[TIMESTAMP_BITS-1]];
+    assign retiring = set_equal3[5] & history3_retire[w];
     assign forwarded_count = counted(forwarded_turns);
     assign forwarded_young = ~forwarded_count[1];
 
     always_ff @(posedge decision_clk) begin
       way_valid4[w] <= entry.valid;
-      way_old4[w] <= entry.valid & ~(forwarding ? forwarded_young : stored_young);
+      way_old4[w] <= entry.valid & ~(forwarding ? forwarded_young : stored_young & ~retiring);
       way_match4[w] <= entry.valid & (entry.tag == stage3_key[TAG_LSB +: TAG_BITS]);
       way_live4[w] <= entry.valid & (forwarding ? (forwarded_age < gap) & forwarded_young
-                                                : stored_live & stored_young);
+                                                : stored_live & stored_young & ~retiring);
       way_eligible4[w] <= eligible[entry.path];
       way_age4[w] <= forwarding ? forwarded_age : stored_age;
       way_path4[w] <= entry.path;
