@@ -704,6 +704,103 @@ was run for the review.
        sign-off's parasitics check.
      - sign-off's parasitics check
 
+Review of the feedback start and flowlet age
+--------------------------------------------
+
+Two decision faults changed the architecture. The feedback search started at
+a count of all ingress descriptors, so one leaf's start could stay on one path
+for ever while the paths ahead of a changed one kept changing. A flowlet
+entry's liveness compared a 14-bit age modulo 2^14, so an entry idle for
+*n* x 2^14 + *d* ticks with *d* below ``GAP`` read as live. The search start
+became a count per leaf, and each flowlet set got two young-half flip-flops
+with retirement of old entries by a timestamp write, ``GAP`` becoming 13
+bits. The specification and interface texts of both were reviewed by a
+review that had no part in them, from the requirements and the plan alone,
+with a cycle model of the rule against the mechanism. It found the per-leaf
+count exact (back-to-back descriptors to one leaf, bubbles, no-path
+descriptors, traffic to other leaves) and the bound of 17 descriptors tight,
+and the retired entries, ``GAP`` at 0 and 8,191, ``TICK`` writes, the first
+write-back after reset, self-test and initialization as the interface states.
+It did not check timing, power, IR drop or scan balance, and it did not read
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The text made a set young at the write edge *x* + 7, so a turn of
+       bit 13 at *x* + 4 to *x* + 6 was lost. An entry that the decision
+       found young on its last half could then read young after a second
+       turn and hit on a path idle for more than 2^14 ticks.
+     - high
+     - The RTL carries the set's halves with the write-back and turns them
+       at each of those edges. The text now says so.
+     - bench, ``test=flowlets``; route trial 15's sign-off bench
+   * - L2
+     - The flip-flops are read in I2, and turns at *s* + 2 and *s* + 3 were
+       not said to apply, so an entry written at the first tick of a half
+       read young with age 0 two turns later.
+     - high
+     - The RTL turns the read halves in I3 and I4. The text now says so.
+     - bench, ``test=flowlets``
+   * - L3
+     - The I5 correction did not cover the retirement mask. With two
+       back-to-back lookups of one set, the first replacing an old entry and
+       the second writing another way, the second's I4 view still marked
+       the first's new entry old and retired it.
+     - high
+     - The RTL drops the previous descriptor's written way from the mask
+       when the set index is equal. The text now says so.
+     - bench, ``test=collisions``
+   * - L4
+     - Retirements were not forwarded. A lookup at distance 5 reads on the
+       retirement's write edge and gets the complement of the new timestamp
+       bits, which can read young with age 0.
+     - high
+     - Copies of the retirement mask follow the write-back register, and a
+       way retired at distance 5 is taken as old in I4.
+     - bench, ``test=collisions``
+   * - L5
+     - The change raises the standard-cell area at the frozen outline from
+       8,225.7 to 9,516.6 um2 in synthesis, 57.9% starting utilization
+       against the 52% that set the outline (58.2% in the floorplan of route
+       trial 15, with the flip-flops at their scan area).
+     - high
+     - None. The outline stays as frozen, because the chip top places it
+       eight times, and the 1,536 new flip-flops are the least state that
+       keeps liveness exact with no spare bit in the macro word. The layout
+       run on the changed netlist is the test.
+     - route trial 15
+   * - L6
+     - The Size section's estimate and range no longer matched synthesis,
+       and its rule for the number of ways was already exceeded.
+     - medium
+     - The section gives the synthesis counts of the frozen and the changed
+       RTL. The ways stay at 4: one way's logic (about 3,000 cells) would
+       not bring the outline back to 52%, and requirement 1 plans 2,048
+       flowlets in four ways.
+     - reading
+   * - L7
+     - The text did not say that the self-test's clear leaves the per-leaf
+       counts, which sit behind the same row gates.
+     - medium
+     - The counts step only for a valid descriptor leaving I5 and reset
+       only with the core. The text now says so.
+     - bench, ``test=bist``
+   * - L8
+     - Wording: the I3 add lacked "when it goes to the same leaf", the
+       memories section still drove all 64 mask pins by a half select, and
+       the floorplan did not place the new flip-flops.
+     - low
+     - Fixed in the text.
+     - reading
+
 Faults found after release 1.1
 ------------------------------
 

@@ -155,7 +155,8 @@ reads only the addressed macro of each way and writes one 32-bit half by mask,
 or only the timestamp of a half when it retires an old entry.
 The macros are 1R1W with separate read and write clocks, both on ``core_clk``.
 The write data of a way is 32 bits driven to both halves of the word, and a
-half select drives all 64 mask pins. A leaf table is written one 4-bit field
+half select drives the mask pins of its half, all 32 of them for an entry or
+only the 14 timestamp bits for a retirement. A leaf table is written one 4-bit field
 at a time by mask.
 
 The kit ships no usable model of these macros, so the project models them from
@@ -228,26 +229,32 @@ age bits behave exactly as the interface states.
 so the age ``(now - timestamp) mod 2^14`` is exact only for entries written
 in the current or the previous half of the timestamp range. Each set keeps two
 flip-flops, one for each value of timestamp bit 13, that say which of its
-entries are young in that sense. A write-back makes the whole set young, and
-it retires every valid entry that its lookup found old by writing only the
-timestamp, as the start of the half that ``now`` is not in. Such an entry
-reads at least 2^13 old, which no gap reaches (``GAP`` has 13 bits), until the
-top bit of ``now`` turns, and from then on it is old. The first turn of the top
-bit of ``now`` after a write-back keeps only the half that ``now`` had, and the
-second clears both. The set's flip-flops change at the edge that writes its
-write-back into the macros, and a lookup reads them in I2 with the macros, so
-a lookup sees either both the old entries and the old halves or both new. The
+entries are young in that sense. A write-back makes the whole set young as of
+its decision, and it retires every valid entry that its lookup found old by
+writing only the timestamp, as the start of the half that ``now`` is not in.
+Such an entry reads at least 2^13 old, which no gap reaches (``GAP`` has 13
+bits), until the top bit of ``now`` turns, and from then on it is old. The
+first turn of the top bit of ``now`` after the decision keeps only the half
+that ``now`` had, and the second clears both. The write-back carries its
+set's halves from the decision and turns them at every edge, so the set's
+flip-flops, which change at the edge that writes the write-back into the
+macros (*x* + 7), count the turns from *x* + 4 on. A lookup reads them in I2
+with the macros, so it sees either both the old entries and the old halves
+or both new, and I3 and I4 turn them at edges *s* + 2 and *s* + 3. The
 write-back register and its three copies carry the turns of their entry, so
 a forwarded entry is judged the same way. A retirement at distance 5 lands on
 the read edge, where the macro returns the complement of the written
 timestamp bits, so I4 takes that way as old from the copies of the
-retirement mask, which follow the write-back register like its way.
+retirement mask, which follow the write-back register like its way. In I5 the
+way that the previous descriptor writes is dropped from the retirement mask
+when the set index is equal, since its I4 view predates that write.
 
 **Feedback start.** The search start of each leaf is a 4-bit count in the
-leaf's changed-bit row, stepped by the row select of the clear, which marks the
-descriptor leaving I5. I3 reads the count of the descriptor's leaf and adds
-the descriptor in I5, and I4 adds the descriptor in I5 then, when it goes to
-the same leaf. A leaf's start therefore steps once for each of its own
+leaf's changed-bit row, stepped by the row select of the clear, which marks a
+valid descriptor leaving I5 whether or not it issues a clear. The self-test's
+clear of the changed bits leaves the counts. I3 reads the count of the
+descriptor's leaf and adds the descriptor in I5 when it goes to the same
+leaf, and I4 adds the descriptor in I5 then, when it goes to the same leaf. A leaf's start therefore steps once for each of its own
 descriptors, and a changed entry cannot be passed over for ever by traffic to
 other leaves.
 
@@ -302,12 +309,15 @@ Size
      - 44,600
 
 ASAP7 mapping has run 1.3 to 1.7 times a generic count on similar designs,
-so synthesis should give 53,000 to 69,000 logic cells, against the plan's
+so synthesis should give 58,000 to 76,000 logic cells, against the plan's
 48,000 before the age bits moved into flip-flops. Hold buffers at the macros
-and on scan paths come later and are counted apart. The first synthesis
-counts logic cells (buffers and ties aside). ``FLOWLET_WAYS`` stays at 4
-unless that count misses the revised estimate of 54,000 by more than one
-way's worth (about 3,000 cells), and any change stays within 3 to 5 ways.
+and on scan paths come later and are counted apart. Synthesis counts logic
+cells (buffers and ties aside). The RTL frozen at ``f3454d0`` gave 62,647,
+and the young halves of the flowlet sets and the leaves' search-start counts
+bring it to 71,891 (9,515.9 um2 of standard cells), 58.2% of the frozen core
+with the flip-flops at their scan area. ``FLOWLET_WAYS`` stays at 4: one
+way's logic (about 3,000 cells) would not bring the core back to 52%, and
+requirement 1 plans 2,048 flowlets in four ways.
 
 Resets
 ------
@@ -460,6 +470,8 @@ array lies in the band between the two leaf-table pairs and runs east from
 their west edge to the west macros of flowlet ways 0 and 2. Each of its rows
 takes one placement row, with a free row after every third. The flowlet
 decision is in the centre, and the output registers at the east edge. The
+young halves of the flowlet sets and the leaves' search-start counts are left
+to global placement. The
 rate estimators sit under the north pins. The counters sit in the south-east
 beside the I5 and I6 decisions that increment them, and the AXI slave,
 registers and self-test controller in the south-west.
