@@ -54,6 +54,7 @@ module leaf_lb_model (
     logic [3:0]  path;
     logic [12:0] tag;
     logic [13:0] stamp;
+    logic [31:0] turns;
   } flowlet_entry_t;
 
   typedef struct packed {
@@ -116,7 +117,7 @@ module leaf_lb_model (
 
   // registers
   logic [6:0]  leaf_id;
-  logic [13:0] gap;
+  logic [12:0] gap;
   logic [3:0]  tick;
   logic [15:0] eligible;
   logic [15:0] decay_interval;
@@ -144,7 +145,9 @@ module leaf_lb_model (
   logic [6:0]  aging_row;
   logic [15:0] aging_fed;
   logic [15:0] decay_timer;
-  logic [3:0]  feedback_start;
+  logic [3:0]  feedback_start [LEAVES];
+  logic [31:0] turn_count;
+  logic        now_top;
   logic        initializing;
   logic [7:0]  init_count;
   logic        bist_running;
@@ -258,7 +261,7 @@ module leaf_lb_model (
     case (address)
       12'h000: return BLOCK_ID;
       12'h004: return {25'h0, leaf_id};
-      12'h008: return {18'h0, gap};
+      12'h008: return {19'h0, gap};
       12'h00C: return {28'h0, tick};
       12'h010: return {16'h0, eligible};
       12'h014: return {4'h0, decay_quant, 4'h0, decay_shift, decay_interval};
@@ -360,11 +363,14 @@ module leaf_lb_model (
   always @(posedge clk) begin
     automatic ingress_stage_t decided;
     automatic logic [31:0] hash;
+    automatic logic [6:0] taken_leaf;
     automatic logic [6:0] dest;
     automatic logic [8:0] set;
     automatic logic [12:0] tag;
     automatic logic [3:0] start;
     automatic logic [13:0] now;
+    automatic logic [31:0] turns;
+    automatic logic [31:0] entry_turns;
     automatic logic [13:0] age [WAYS];
     automatic logic live [WAYS];
     automatic int match;
@@ -395,6 +401,7 @@ module leaf_lb_model (
         end
         changed[l] <= '0;
         aged[l] <= '0;
+        feedback_start[l] <= '0;
       end
       for (int q = 0; q < PATHS; q++) begin
         accumulator[q] <= '0;
@@ -405,7 +412,7 @@ module leaf_lb_model (
       end
 
       leaf_id <= '0;
-      gap <= 14'h0100;
+      gap <= 13'h0100;
       tick <= 4'd4;
       eligible <= 16'hFFFF;
       decay_interval <= 16'h0100;
@@ -428,7 +435,8 @@ module leaf_lb_model (
       aging_row <= '0;
       aging_fed <= '0;
       decay_timer <= '0;
-      feedback_start <= '0;
+      turn_count <= '0;
+      now_top <= 1'b0;
       initializing <= 1'b1;
       init_count <= '0;
       bist_running <= 1'b0;
@@ -454,15 +462,25 @@ module leaf_lb_model (
 
       // cycle count and feedback start
       cycle_count <= cycle_count + 1'b1;
+      taken_leaf = prs_ing_desc[38:32];
       if (ingress_take)
-        feedback_start <= feedback_start + 1'b1;
+        feedback_start[taken_leaf] <= feedback_start[taken_leaf] + 1'b1;
+
+      // changes of bit 13 of now
+      // Like every other input of the decision, turns counts the changes up to the previous edge, so the
+      // difference to an entry's count covers the changes at edges x + 4 to s + 3.
+      value = cycle_count >> tick;
+      now = value[13:0];
+      turns = turn_count + 32'(now_top != now[13]);
+      turn_count <= turns;
+      now_top <= now[13];
 
       // ingress capture
       ingress_stage[0] <= '0;
       if (ingress_take) begin
         ingress_stage[0].valid <= 1'b1;
         ingress_stage[0].desc <= prs_ing_desc;
-        ingress_stage[0].feedback_start <= feedback_start;
+        ingress_stage[0].feedback_start <= feedback_start[taken_leaf];
       end
       ingress_stage[1] <= ingress_stage[0];
       ingress_stage[2] <= ingress_stage[1];
@@ -478,13 +496,12 @@ module leaf_lb_model (
         set = hash[8:0];
         tag = hash[21:9];
         start = hash[25:22];
-        value = cycle_count >> tick;
-        now = value[13:0];
 
         match = -1;
         for (int w = 0; w < WAYS; w++) begin
           age[w] = now - flowlet[w][set].stamp;
-          live[w] = flowlet[w][set].valid && age[w] < gap;
+          entry_turns = turns - flowlet[w][set].turns;
+          live[w] = flowlet[w][set].valid && entry_turns <= 1 && age[w] < gap;
           if (flowlet[w][set].valid && flowlet[w][set].tag == tag)
             match = w;
         end
@@ -513,6 +530,7 @@ module leaf_lb_model (
           decided.hit = 1'b1;
           decided.path = flowlet[match][set].path;
           flowlet[match][set].stamp <= now;
+          flowlet[match][set].turns <= turns;
         end else if (!found) begin
           decided.no_path = 1'b1;
           decided.path = '0;
@@ -538,7 +556,7 @@ module leaf_lb_model (
             end
           end
           decided.path = best_path;
-          flowlet[way][set] <= '{valid: 1'b1, path: best_path, tag: tag, stamp: now};
+          flowlet[way][set] <= '{valid: 1'b1, path: best_path, tag: tag, stamp: now, turns: turns};
         end
 
         // feedback pick
@@ -676,7 +694,7 @@ module leaf_lb_model (
       if (register_write) begin
         case (axi_address)
           12'h004: leaf_id <= 7'(merge({25'h0, leaf_id}, axi_write_data, axi_write_strobe));
-          12'h008: gap <= 14'(merge({18'h0, gap}, axi_write_data, axi_write_strobe));
+          12'h008: gap <= 13'(merge({19'h0, gap}, axi_write_data, axi_write_strobe));
           12'h00C: tick <= 4'(merge({28'h0, tick}, axi_write_data, axi_write_strobe));
           12'h010: eligible <= 16'(merge({16'h0, eligible}, axi_write_data, axi_write_strobe));
           12'h014: begin

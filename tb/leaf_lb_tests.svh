@@ -54,7 +54,7 @@
 
     watchdog_cycles = 20000;
     start_up();
-    write_register(GAP, 32'h3FFF);
+    write_register(GAP, 32'h1FFF);
 
     // one set, or the other half of its row, at every distance
     for (int distance = 1; distance <= 8; distance++)
@@ -176,8 +176,12 @@
   task automatic test_feedback();
     logic [31:0] data;
     logic [6:0]  row;
+    int unsigned leaf_descriptors;
+    int unsigned on_eight;
+    int unsigned on_nine;
+    int unsigned first_nine;
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     start_up();
     write_register(AGING, 32'h0);
     write_register(GAP, 32'h0);
@@ -264,6 +268,47 @@
     for (int p = 0; p < 16; p++)
       read_register(PATH_METRIC + 12'(4 * p), data);
 
+    // one changed entry behind a busy one, with every sixteenth descriptor to its leaf
+    // Leaf 20 gets the descriptors whose count since the core reset is 8 mod 16, and egress rewrites path 8
+    // of leaf 20 every fourth edge. A search start shared by all leaves then stops at path 8 every time.
+    uplink_mode = UPLINK_OFF;
+    pulse_core_reset(4);
+    wait_ready();
+    write_register(AGING, 32'h0);
+    output_log.delete();
+    send_egress(egress_descriptor(7'd20, 4'd9, 3'd5, 1'b0, 4'd0, 3'd0));
+    for (int i = 0; i < 1600; i++)
+      send_egress(egress_descriptor(7'd20, 4'd8, 3'(random32()), 1'b0, 4'd0, 3'd0), 3);
+    for (int k = 0; k < 6400; k++)
+      send_ingress(ingress_descriptor(random32(), k % 16 == 8 ? 7'd20 : 7'd21, 14'd64), k == 0 ? 4 : 0);
+    wait_idle();
+    leaf_descriptors = 0;
+    on_eight = 0;
+    on_nine = 0;
+    first_nine = 0;
+    foreach (output_log[i])
+      if (output_log[i][38:32] == 7'd20) begin
+        leaf_descriptors++;
+        if (output_log[i][68] && output_log[i][72:69] == 4'd8)
+          on_eight++;
+        if (output_log[i][68] && output_log[i][72:69] == 4'd9) begin
+          on_nine++;
+          if (first_nine == 0)
+            first_nine = leaf_descriptors;
+          if (output_log[i][75:73] != 3'd5)
+            fail($sformatf("path 9 of leaf 20 carried metric %0d, expected 5", output_log[i][75:73]));
+        end
+      end
+    $display("feedback to leaf 20: %0d descriptors, %0d carried path 8, %0d carried path 9, first by descriptor %0d",
+             leaf_descriptors, on_eight, on_nine, first_nine);
+    if (output_log.size() != 6400 || leaf_descriptors != 400)
+      fail($sformatf("%0d decisions, %0d to leaf 20, expected 6400 and 400", output_log.size(), leaf_descriptors));
+    if (first_nine == 0 || first_nine > 17)
+      fail($sformatf("changed path 9 of leaf 20 was not carried within 17 descriptors to the leaf (first by %0d)",
+                     first_nine));
+    if (on_nine > 1)
+      fail($sformatf("changed path 9 of leaf 20 was carried %0d times after one update", on_nine));
+
     end_of_run();
   endtask
 
@@ -278,7 +323,7 @@
     int           gaps [6] = '{0, 1, 2, 3, 37, 200};
     logic [15:0]  masks [6] = '{16'h0001, 16'h8000, 16'h0F00, 16'hAAAA, 16'h7FFE, 16'h1008};
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = 70000;
     start_up();
     write_register(TICK, 32'd0);
 
@@ -324,7 +369,7 @@
 
     // eligibility changes on a live flowlet, and no eligible path
     write_register(TICK, 32'd4);
-    write_register(GAP, 32'h3FFF);
+    write_register(GAP, 32'h1FFF);
     set = 9'd300;
     tag = 13'd1234;
     start = 4'd6;
@@ -398,7 +443,7 @@
 
     // victims: first invalid way, oldest live way, first expired way, ties
     write_register(TICK, 32'd0);
-    write_register(GAP, 32'h3FFF);
+    write_register(GAP, 32'h1FFF);
     set = 9'd77;
     for (int t = 0; t < 4; t++)
       send_ingress(ingress_descriptor(flow_hash(set, 13'(100 + t), 4'(t)), 7'd1, 14'd64), 2);
@@ -417,7 +462,7 @@
       send_ingress(ingress_descriptor(flow_hash(set, 13'(200 + t), 4'(t + 11)), 7'd2, 14'd64));
     wait_idle();
     write_register(TICK, 32'd15);
-    write_register(GAP, 32'h3FFF);
+    write_register(GAP, 32'h1FFF);
     set = 9'd79;
     for (int t = 0; t < 7; t++)
       send_ingress(ingress_descriptor(flow_hash(set, 13'(300 + t), 4'(t)), 7'd3, 14'd64), t % 2);
@@ -444,7 +489,160 @@
     end
     wait_idle();
 
+    wrap_tests();
+
     end_of_run();
+  endtask
+
+  // flowlets idle for a wrap of now
+  typedef enum int {FLOW_FIRST, FLOW_EXPIRED, FLOW_LIVE} wrap_flow_t;
+
+  logic [159:0] wrap_schedule [int];
+  logic [3:0]   wrap_path [int];
+  wrap_flow_t   wrap_flow [int];
+  string        wrap_case [int];
+
+  task automatic schedule_flow(int offset, logic [31:0] hash, logic [6:0] leaf, logic [3:0] path, wrap_flow_t flow,
+                               string name = "");
+    if (wrap_schedule.exists(offset))
+      fail($sformatf("two descriptors scheduled at edge s0 + %0d", offset));
+    wrap_schedule[offset] = ingress_descriptor(hash, leaf, 14'd64);
+    wrap_path[offset] = path;
+    wrap_flow[offset] = flow;
+    wrap_case[offset] = name;
+  endtask
+
+  task automatic wrap_tests();
+    int          first_stamp;
+    int          wrap;
+    int          offset;
+    int          previous;
+    int          index;
+    logic [3:0]  path;
+    int unsigned first;
+    int unsigned expired;
+    int unsigned restarted;
+    int unsigned live;
+    int unsigned kept;
+    logic [31:0] count_hits;
+    logic [31:0] count_new;
+    logic [31:0] count_restarts;
+    logic [31:0] count_evictions;
+    int unsigned case_total [string];
+    int unsigned case_right [string];
+
+    uplink_mode = UPLINK_OFF;
+    pulse_core_reset(4);
+    wait_ready();
+    write_register(TICK, 32'd0);
+    write_register(GAP, 32'd50);
+    write_register(AGING, 32'd0);
+    write_register(DECAY, 32'h0A00_0000);
+    wrap_schedule.delete();
+    wrap_path.delete();
+    wrap_flow.delete();
+    wrap_case.delete();
+
+    // With TICK at 0, now after edge s0 + o + 3 is first_stamp + o modulo 2^14, and 0 at o = wrap.
+    first_stamp = (cycle + 5 - release_edge) % 16384;
+    wrap = 16384 - first_stamp;
+    $display("now %0d at the first descriptor, bit 13 changes first at s0 + %0d", first_stamp, wrap % 8192);
+    if (wrap < 400)
+      fail($sformatf("now %0d at the first descriptor leaves no room before the wrap", first_stamp));
+
+    // one flow idle for 16392 ticks, its path made costly by feedback meanwhile
+    schedule_flow(0, 32'h00C9_A44D, 7'd5, 4'd3, FLOW_FIRST);
+    schedule_flow(16392, 32'h00C9_A44D, 7'd5, 4'd4, FLOW_EXPIRED);
+
+    // re-reads 2^14 ticks plus 0 to 15 and 49 after the write
+    for (int i = 0; i <= 16; i++) begin
+      schedule_flow(1 + i, flow_hash(9'(100 + i), 13'(500 + i), 4'd0), 7'd6, 4'd0, FLOW_FIRST);
+      schedule_flow(16385 + i + (i < 16 ? i : 49), flow_hash(9'(100 + i), 13'(500 + i), 4'd8), 7'd6, 4'd8,
+                    FLOW_EXPIRED);
+    end
+
+    // writes on either side of the wrap, re-read 10 ticks later
+    // A change at edge x + 3 is already in the stamp, so the write with stamp 0 stays live.
+    for (int i = -2; i <= 1; i++) begin
+      schedule_flow(wrap + i, flow_hash(9'(121 + i), 13'(521 + i), 4'd0), 7'd6, 4'd0, FLOW_FIRST);
+      schedule_flow(wrap + i + 10, flow_hash(9'(121 + i), 13'(521 + i), 4'd8), 7'd6, 4'd0, FLOW_LIVE);
+    end
+
+    // re-reads just after the next wrap, the first at the edge of the change itself
+    // Now is below the stamp again there, which a single wrap flag would take for a live entry.
+    schedule_flow(wrap - 10, flow_hash(9'd117, 13'd517, 4'd0), 7'd6, 4'd0, FLOW_FIRST);
+    schedule_flow(wrap + 16384, flow_hash(9'd117, 13'd517, 4'd8), 7'd6, 4'd8, FLOW_EXPIRED);
+    schedule_flow(wrap - 9, flow_hash(9'd118, 13'd518, 4'd0), 7'd6, 4'd0, FLOW_FIRST);
+    schedule_flow(wrap + 16394, flow_hash(9'd118, 13'd518, 4'd8), 7'd6, 4'd8, FLOW_EXPIRED);
+
+    // one flow hit every 40 ticks or so across the first wrap
+    schedule_flow(18, flow_hash(9'd200, 13'd99, 4'd0), 7'd7, 4'd0, FLOW_FIRST);
+    for (int j = 1; 18 + 40 * j < 16460; j++) begin
+      offset = 18 + 40 * j;
+      while (wrap_schedule.exists(offset))
+        offset++;
+      schedule_flow(offset, flow_hash(9'd200, 13'd99, 4'd8), 7'd7, 4'd0, FLOW_LIVE);
+    end
+
+    output_log.delete();
+    send_egress(egress_descriptor(7'd5, 4'd0, 3'd0, 1'b1, 4'd3, 3'd7), 3);
+    previous = -1;
+    foreach (wrap_schedule[o]) begin
+      send_ingress(wrap_schedule[o], o - previous - 1);
+      previous = o;
+    end
+    wait_idle();
+
+    // outcomes against the schedule
+    if (output_log.size() != wrap_schedule.size())
+      fail($sformatf("%0d decisions for %0d descriptors", output_log.size(), wrap_schedule.size()));
+    index = 0;
+    first = 0;
+    expired = 0;
+    restarted = 0;
+    live = 0;
+    kept = 0;
+    foreach (wrap_schedule[o]) begin
+      if (index < output_log.size()) begin
+        path = output_log[index][63:60];
+        case (wrap_flow[o])
+          FLOW_FIRST: first++;
+          FLOW_EXPIRED: expired++;
+          default: live++;
+        endcase
+        if (wrap_case[o] == "") begin
+          restarted += wrap_flow[o] == FLOW_EXPIRED && path == wrap_path[o];
+          kept += wrap_flow[o] == FLOW_LIVE && path == wrap_path[o];
+        end else begin
+          if (!case_total.exists(wrap_case[o])) begin
+            case_total[wrap_case[o]] = 0;
+            case_right[wrap_case[o]] = 0;
+          end
+          case_total[wrap_case[o]]++;
+          case_right[wrap_case[o]] += path == wrap_path[o] && !output_log[index][67];
+        end
+        if (o == 16392)
+          $display("flow 00c9a44d after 16392 ticks on path %0d, expected 4", path);
+        if (path !== wrap_path[o] || output_log[index][67])
+          fail($sformatf("descriptor at edge s0 + %0d (now %0d) on path %0d (no-path %0d), expected %0d", o,
+                         (first_stamp + o) % 16384, path, output_log[index][67], wrap_path[o]));
+      end
+      index++;
+    end
+    $display("re-reads 2^14 ticks or more after the write: %0d restarted", restarted);
+    $display("re-reads within GAP across a change of bit 13: %0d kept their path", kept);
+    foreach (case_total[name])
+      $display("%s: %0d of %0d on the expected path", name, case_right[name], case_total[name]);
+
+    // Every case has a free way or an expired one, so no live entry is evicted.
+    read_register(HITS, count_hits);
+    read_register(NEW_FLOWLETS, count_new);
+    read_register(RESTARTS, count_restarts);
+    read_register(LIVE_EVICTIONS, count_evictions);
+    $display("HITS %0d NEW_FLOWLETS %0d RESTARTS %0d LIVE_EVICTIONS %0d, expected %0d %0d %0d 0", count_hits,
+             count_new, count_restarts, count_evictions, live, first + expired, expired);
+    if (count_hits != live || count_new != first + expired || count_restarts != expired || count_evictions != 0)
+      fail("counters of the flowlets idle for a wrap differ from the schedule");
   endtask
 
   // resets
@@ -610,7 +808,7 @@
     logic [11:0] unmapped [12] = '{12'h024, 12'h028, 12'h03C, 12'h064, 12'h07C, 12'h080, 12'h0FC, 12'h200,
                                    12'h400, 12'hFFC, 12'h005, 12'h102};
     logic [11:0] writable [6] = '{LEAF_ID, GAP, TICK, ELIGIBLE, DECAY, AGING};
-    logic [31:0] masks [6] = '{32'h7F, 32'h3FFF, 32'hF, 32'hFFFF, 32'h0F0F_FFFF, 32'hFFFF};
+    logic [31:0] masks [6] = '{32'h7F, 32'h1FFF, 32'hF, 32'hFFFF, 32'h0F0F_FFFF, 32'hFFFF};
     logic [11:0] read_only [6] = '{ID, STATUS, INGRESS, FEEDBACK_RECEIVED, PATH_DESCRIPTORS + 12'h00C,
                                    PATH_METRIC + 12'h014};
 
@@ -680,8 +878,8 @@
         write_register(GAP, written);
         read_register(GAP, data);
       join
-      if (data !== (written & 32'h3FFF))
-        fail($sformatf("read waiting beside a write returned %08h, expected %08h", data, written & 32'h3FFF));
+      if (data !== (written & 32'h1FFF))
+        fail($sformatf("read waiting beside a write returned %08h, expected %08h", data, written & 32'h1FFF));
     end
     for (int skew = -3; skew <= 3; skew++) begin
       data_skew_setting = skew;
@@ -891,7 +1089,7 @@
       case (random_below(4))
         0: write_register(GAP, 32'(random_below(4)));
         1: write_register(GAP, 32'(random_below(200)));
-        2: write_register(GAP, 32'h3FFF);
+        2: write_register(GAP, 32'h1FFF);
         default: ;
       endcase
       if (random_below(2) == 0)
