@@ -512,6 +512,76 @@
     wrap_case[offset] = name;
   endtask
 
+  // turns of bit 13 around write-backs and lookups of one set
+  // Bit 13 of now changes at offsets wrap - 8192, wrap, wrap + 8192 and wrap + 16384, and the change at
+  // offset c lands at edge s0 + c + 3. Every entry read 2^14 ticks or more after its write has seen two
+  // changes, so it restarts even where its age modulo 2^14 is below GAP.
+  task automatic turn_cases(int wrap);
+    int          cursor;
+    int          base;
+    int          late;
+    int          half;
+    logic [8:0]  set;
+    logic [12:0] tag;
+
+    // write-back with a change at edges x + 4 to x + 7
+    // The entry of tag 700 + j has seen the change at wrap when x looks it up, and the one at wrap + 8192
+    // comes after x's lookup. Its re-read is 16404 ticks after its write.
+    for (int j = 1; j <= 4; j++) begin
+      set = 9'(300 + j);
+      tag = 13'(700 + j);
+      schedule_flow(wrap - 30 - j, flow_hash(set, tag, 4'd0), 7'd6, 4'd0, FLOW_FIRST, "L1 old entry");
+      schedule_flow(wrap + 8192 - j, flow_hash(set, tag + 13'd100, 4'd5), 7'd6, 4'd5, FLOW_FIRST, "L1 write-back");
+      schedule_flow(wrap + 16374 - j, flow_hash(set, tag, 4'd8), 7'd6, 4'd8, FLOW_EXPIRED, "L1 re-read");
+    end
+
+    // lookups with the second change at edges s to s + 3
+    // Entries written at the first ticks of a half are re-read at age 0.
+    half = wrap >= 8192 + 400 ? wrap - 8192 : wrap + 8192;
+    for (int j = 0; j <= 3; j++) begin
+      set = 9'(310 + j);
+      tag = 13'(710 + j);
+      schedule_flow(half + j, flow_hash(set, tag, 4'd0), 7'd6, 4'd0, FLOW_FIRST, "L2 write");
+      schedule_flow(half + 16384 + j, flow_hash(set, tag, 4'd8), 7'd6, 4'd8, FLOW_EXPIRED, "L2 re-read");
+    end
+
+    // back-to-back descriptors to one set, the first replacing an old entry
+    // The first restarts the old tag in its own way, or misses and takes the first of four old ways, and
+    // the second writes another way. Both new entries must then hit.
+    cursor = 100;
+    set = 9'd320;
+    schedule_flow(cursor, flow_hash(set, 13'd720, 4'd0), 7'd6, 4'd0, FLOW_FIRST, "L3 old entry");
+    base = cursor + 16384 + 20;
+    schedule_flow(base, flow_hash(set, 13'd720, 4'd8), 7'd6, 4'd8, FLOW_EXPIRED, "L3 restart");
+    schedule_flow(base + 1, flow_hash(set, 13'd721, 4'd5), 7'd6, 4'd5, FLOW_FIRST, "L3 second");
+    schedule_flow(base + 10, flow_hash(set, 13'd720, 4'd12), 7'd6, 4'd8, FLOW_LIVE, "L3 hit");
+    schedule_flow(base + 12, flow_hash(set, 13'd721, 4'd12), 7'd6, 4'd5, FLOW_LIVE, "L3 hit");
+    cursor += 4;
+    set = 9'd321;
+    for (int t = 0; t < 4; t++)
+      schedule_flow(cursor + t, flow_hash(set, 13'(730 + t), 4'd0), 7'd6, 4'd0, FLOW_FIRST, "L3 old entry");
+    base = cursor + 16384 + 20;
+    schedule_flow(base, flow_hash(set, 13'd734, 4'd3), 7'd6, 4'd3, FLOW_FIRST, "L3 first");
+    schedule_flow(base + 1, flow_hash(set, 13'd735, 4'd5), 7'd6, 4'd5, FLOW_FIRST, "L3 second");
+    schedule_flow(base + 10, flow_hash(set, 13'd734, 4'd12), 7'd6, 4'd3, FLOW_LIVE, "L3 hit");
+    schedule_flow(base + 12, flow_hash(set, 13'd735, 4'd12), 7'd6, 4'd5, FLOW_LIVE, "L3 hit");
+    schedule_flow(base + 14, flow_hash(set, 13'd733, 4'd8), 7'd6, 4'd8, FLOW_EXPIRED, "L3 restart");
+    cursor += 16;
+
+    // lookup of an old entry at distances 1 to 8 behind a write-back that retires it
+    for (int distance = 1; distance <= 8; distance++) begin
+      set = 9'(330 + distance);
+      tag = 13'(740 + distance);
+      schedule_flow(cursor, flow_hash(set, tag, 4'd0), 7'd6, 4'd0, FLOW_FIRST, "L4 old entry");
+      late = cursor + 16384 + 20;
+      schedule_flow(late - distance, flow_hash(set, tag + 13'd100, 4'd3), 7'd6, 4'd3, FLOW_FIRST, "L4 write-back");
+      schedule_flow(late, flow_hash(set, tag, 4'd8), 7'd6, 4'd8, FLOW_EXPIRED,
+                    distance == 5 ? "L4 restart at distance 5" : "L4 restart");
+      schedule_flow(late + 6, flow_hash(set, tag + 13'd100, 4'd12), 7'd6, 4'd3, FLOW_LIVE, "L4 hit");
+      cursor += 16;
+    end
+  endtask
+
   task automatic wrap_tests();
     int          first_stamp;
     int          wrap;
@@ -574,6 +644,8 @@
     schedule_flow(wrap + 16384, flow_hash(9'd117, 13'd517, 4'd8), 7'd6, 4'd8, FLOW_EXPIRED);
     schedule_flow(wrap - 9, flow_hash(9'd118, 13'd518, 4'd0), 7'd6, 4'd0, FLOW_FIRST);
     schedule_flow(wrap + 16394, flow_hash(9'd118, 13'd518, 4'd8), 7'd6, 4'd8, FLOW_EXPIRED);
+
+    turn_cases(wrap);
 
     // one flow hit every 40 ticks or so across the first wrap
     schedule_flow(18, flow_hash(9'd200, 13'd99, 4'd0), 7'd7, 4'd0, FLOW_FIRST);
