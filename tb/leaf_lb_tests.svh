@@ -580,6 +580,19 @@
       schedule_flow(late + 6, flow_hash(set, tag + 13'd100, 4'd12), 7'd6, 4'd3, FLOW_LIVE, "L4 hit");
       cursor += 16;
     end
+
+    // distance 5 with the retirement in the last tick of a half
+    // A macro read on its write edge returns the complement of the retired timestamp, which is the
+    // last tick of the retirement's half, so these lookups would read it at ages 0 to 4.
+    for (int k = 0; k < 3; k++) begin
+      set = 9'(340 + k);
+      tag = 13'(750 + k);
+      late = wrap + 16383 + 2 * k;
+      schedule_flow(late - 16404, flow_hash(set, tag, 4'd0), 7'd6, 4'd0, FLOW_FIRST, "L4 old entry");
+      schedule_flow(late - 5, flow_hash(set, tag + 13'd100, 4'd3), 7'd6, 4'd3, FLOW_FIRST, "L4 write-back");
+      schedule_flow(late, flow_hash(set, tag, 4'd8), 7'd6, 4'd8, FLOW_EXPIRED, "L4 restart at the end of a half");
+      schedule_flow(late + 6, flow_hash(set, tag + 13'd100, 4'd12), 7'd6, 4'd3, FLOW_LIVE, "L4 hit");
+    end
   endtask
 
   task automatic wrap_tests();
