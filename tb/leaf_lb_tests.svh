@@ -323,7 +323,7 @@
     int           gaps [6] = '{0, 1, 2, 3, 37, 200};
     logic [15:0]  masks [6] = '{16'h0001, 16'h8000, 16'h0F00, 16'hAAAA, 16'h7FFE, 16'h1008};
 
-    watchdog_cycles = 70000;
+    watchdog_cycles = 90000;
     start_up();
     write_register(TICK, 32'd0);
 
@@ -490,26 +490,120 @@
     wait_idle();
 
     wrap_tests();
+    group_tests();
 
     end_of_run();
   endtask
 
-  // flowlets idle for a wrap of now
-  typedef enum int {FLOW_FIRST, FLOW_EXPIRED, FLOW_LIVE} wrap_flow_t;
+  // flowlet schedules from a core reset
+  typedef enum int {FLOW_FIRST, FLOW_EXPIRED, FLOW_LIVE} flow_kind_t;
 
-  logic [159:0] wrap_schedule [int];
-  logic [3:0]   wrap_path [int];
-  wrap_flow_t   wrap_flow [int];
-  string        wrap_case [int];
+  logic [159:0] scheduled [int];
+  logic [3:0]   scheduled_path [int];
+  flow_kind_t   scheduled_kind [int];
+  string        scheduled_case [int];
 
-  task automatic schedule_flow(int offset, logic [31:0] hash, logic [6:0] leaf, logic [3:0] path, wrap_flow_t flow,
+  task automatic schedule_flow(int offset, logic [31:0] hash, logic [6:0] leaf, logic [3:0] path, flow_kind_t flow,
                                string name = "");
-    if (wrap_schedule.exists(offset))
+    if (scheduled.exists(offset))
       fail($sformatf("two descriptors scheduled at edge s0 + %0d", offset));
-    wrap_schedule[offset] = ingress_descriptor(hash, leaf, 14'd64);
-    wrap_path[offset] = path;
-    wrap_flow[offset] = flow;
-    wrap_case[offset] = name;
+    scheduled[offset] = ingress_descriptor(hash, leaf, 14'd64);
+    scheduled_path[offset] = path;
+    scheduled_kind[offset] = flow;
+    scheduled_case[offset] = name;
+  endtask
+
+  task automatic start_schedule(output int first_stamp);
+    uplink_mode = UPLINK_OFF;
+    pulse_core_reset(4);
+    wait_ready();
+    write_register(TICK, 32'd0);
+    write_register(GAP, 32'd50);
+    write_register(AGING, 32'd0);
+    write_register(DECAY, 32'h0A00_0000);
+    scheduled.delete();
+    scheduled_path.delete();
+    scheduled_kind.delete();
+    scheduled_case.delete();
+
+    // With TICK at 0, now after edge s0 + o + 3 is first_stamp + o modulo 2^14.
+    first_stamp = (cycle + 5 - release_edge) % 16384;
+  endtask
+
+  task automatic play_schedule(int first_stamp);
+    int          previous;
+    int          index;
+    logic [3:0]  path;
+    int unsigned first;
+    int unsigned expired;
+    int unsigned restarted;
+    int unsigned live;
+    int unsigned kept;
+    logic [31:0] count_hits;
+    logic [31:0] count_new;
+    logic [31:0] count_restarts;
+    logic [31:0] count_evictions;
+    int unsigned case_total [string];
+    int unsigned case_right [string];
+
+    output_log.delete();
+    previous = -1;
+    foreach (scheduled[o]) begin
+      send_ingress(scheduled[o], o - previous - 1);
+      previous = o;
+    end
+    wait_idle();
+
+    // outcomes against the schedule
+    if (output_log.size() != scheduled.size())
+      fail($sformatf("%0d decisions for %0d descriptors", output_log.size(), scheduled.size()));
+    index = 0;
+    first = 0;
+    expired = 0;
+    restarted = 0;
+    live = 0;
+    kept = 0;
+    foreach (scheduled[o]) begin
+      if (index < output_log.size()) begin
+        path = output_log[index][63:60];
+        case (scheduled_kind[o])
+          FLOW_FIRST: first++;
+          FLOW_EXPIRED: expired++;
+          default: live++;
+        endcase
+        if (scheduled_case[o] == "") begin
+          restarted += scheduled_kind[o] == FLOW_EXPIRED && path == scheduled_path[o];
+          kept += scheduled_kind[o] == FLOW_LIVE && path == scheduled_path[o];
+        end else begin
+          if (!case_total.exists(scheduled_case[o])) begin
+            case_total[scheduled_case[o]] = 0;
+            case_right[scheduled_case[o]] = 0;
+          end
+          case_total[scheduled_case[o]]++;
+          case_right[scheduled_case[o]] += path == scheduled_path[o] && !output_log[index][67];
+        end
+        if (path !== scheduled_path[o] || output_log[index][67])
+          fail($sformatf("descriptor at edge s0 + %0d (now %0d) on path %0d (no-path %0d), expected %0d", o,
+                         (first_stamp + o) % 16384, path, output_log[index][67], scheduled_path[o]));
+      end
+      index++;
+    end
+    if (restarted + kept > 0) begin
+      $display("re-reads 2^14 ticks or more after the write: %0d restarted", restarted);
+      $display("re-reads within GAP across a change of bit 13: %0d kept their path", kept);
+    end
+    foreach (case_total[name])
+      $display("%s: %0d of %0d on the expected path", name, case_right[name], case_total[name]);
+
+    // Every case has a free way or an expired one, so no live entry is evicted.
+    read_register(HITS, count_hits);
+    read_register(NEW_FLOWLETS, count_new);
+    read_register(RESTARTS, count_restarts);
+    read_register(LIVE_EVICTIONS, count_evictions);
+    $display("HITS %0d NEW_FLOWLETS %0d RESTARTS %0d LIVE_EVICTIONS %0d, expected %0d %0d %0d 0", count_hits,
+             count_new, count_restarts, count_evictions, live, first + expired, expired);
+    if (count_hits != live || count_new != first + expired || count_restarts != expired || count_evictions != 0)
+      fail("flowlet counters differ from the schedule");
   endtask
 
   // turns of bit 13 around write-backs and lookups of one set
@@ -596,46 +690,21 @@
   endtask
 
   task automatic wrap_tests();
-    int          first_stamp;
-    int          wrap;
-    int          offset;
-    int          previous;
-    int          index;
-    logic [3:0]  path;
-    int unsigned first;
-    int unsigned expired;
-    int unsigned restarted;
-    int unsigned live;
-    int unsigned kept;
-    logic [31:0] count_hits;
-    logic [31:0] count_new;
-    logic [31:0] count_restarts;
-    logic [31:0] count_evictions;
-    int unsigned case_total [string];
-    int unsigned case_right [string];
+    int first_stamp;
+    int wrap;
+    int offset;
 
-    uplink_mode = UPLINK_OFF;
-    pulse_core_reset(4);
-    wait_ready();
-    write_register(TICK, 32'd0);
-    write_register(GAP, 32'd50);
-    write_register(AGING, 32'd0);
-    write_register(DECAY, 32'h0A00_0000);
-    wrap_schedule.delete();
-    wrap_path.delete();
-    wrap_flow.delete();
-    wrap_case.delete();
+    start_schedule(first_stamp);
 
-    // With TICK at 0, now after edge s0 + o + 3 is first_stamp + o modulo 2^14, and 0 at o = wrap.
-    first_stamp = (cycle + 5 - release_edge) % 16384;
+    // now is 0 at offset wrap
     wrap = 16384 - first_stamp;
     $display("now %0d at the first descriptor, bit 13 changes first at s0 + %0d", first_stamp, wrap % 8192);
     if (wrap < 400)
       fail($sformatf("now %0d at the first descriptor leaves no room before the wrap", first_stamp));
 
     // one flow idle for 16392 ticks, its path made costly by feedback meanwhile
-    schedule_flow(0, 32'h00C9_A44D, 7'd5, 4'd3, FLOW_FIRST);
-    schedule_flow(16392, 32'h00C9_A44D, 7'd5, 4'd4, FLOW_EXPIRED);
+    schedule_flow(0, 32'h00C9_A44D, 7'd5, 4'd3, FLOW_FIRST, "idle flow");
+    schedule_flow(16392, 32'h00C9_A44D, 7'd5, 4'd4, FLOW_EXPIRED, "idle flow, after 16392 ticks");
 
     // re-reads 2^14 ticks plus 0 to 15 and 49 after the write
     for (int i = 0; i <= 16; i++) begin
@@ -664,70 +733,45 @@
     schedule_flow(18, flow_hash(9'd200, 13'd99, 4'd0), 7'd7, 4'd0, FLOW_FIRST);
     for (int j = 1; 18 + 40 * j < 16460; j++) begin
       offset = 18 + 40 * j;
-      while (wrap_schedule.exists(offset))
+      while (scheduled.exists(offset))
         offset++;
       schedule_flow(offset, flow_hash(9'd200, 13'd99, 4'd8), 7'd7, 4'd0, FLOW_LIVE);
     end
 
-    output_log.delete();
     send_egress(egress_descriptor(7'd5, 4'd0, 3'd0, 1'b1, 4'd3, 3'd7), 3);
-    previous = -1;
-    foreach (wrap_schedule[o]) begin
-      send_ingress(wrap_schedule[o], o - previous - 1);
-      previous = o;
-    end
-    wait_idle();
+    play_schedule(first_stamp);
+  endtask
 
-    // outcomes against the schedule
-    if (output_log.size() != wrap_schedule.size())
-      fail($sformatf("%0d decisions for %0d descriptors", output_log.size(), wrap_schedule.size()));
-    index = 0;
-    first = 0;
-    expired = 0;
-    restarted = 0;
-    live = 0;
-    kept = 0;
-    foreach (wrap_schedule[o]) begin
-      if (index < output_log.size()) begin
-        path = output_log[index][63:60];
-        case (wrap_flow[o])
-          FLOW_FIRST: first++;
-          FLOW_EXPIRED: expired++;
-          default: live++;
-        endcase
-        if (wrap_case[o] == "") begin
-          restarted += wrap_flow[o] == FLOW_EXPIRED && path == wrap_path[o];
-          kept += wrap_flow[o] == FLOW_LIVE && path == wrap_path[o];
-        end else begin
-          if (!case_total.exists(wrap_case[o])) begin
-            case_total[wrap_case[o]] = 0;
-            case_right[wrap_case[o]] = 0;
-          end
-          case_total[wrap_case[o]]++;
-          case_right[wrap_case[o]] += path == wrap_path[o] && !output_log[index][67];
-        end
-        if (o == 16392)
-          $display("flow 00c9a44d after 16392 ticks on path %0d, expected 4", path);
-        if (path !== wrap_path[o] || output_log[index][67])
-          fail($sformatf("descriptor at edge s0 + %0d (now %0d) on path %0d (no-path %0d), expected %0d", o,
-                         (first_stamp + o) % 16384, path, output_log[index][67], wrap_path[o]));
+  // write-backs to the other sets of a group and to other groups
+  // The four sets of a group share the update of their young halves. Every set gets an entry, re-read
+  // 16394 ticks later, when bit 13 has changed twice and the age modulo 2^14 is 10. A group's entries are
+  // re-read 9 ticks apart, in an order that turns with the group, so each re-read but the first follows
+  // restarts of its neighbours, and every one follows restarts in other groups. Every re-read must restart.
+  task automatic group_tests();
+    int          first_stamp;
+    int          start;
+    int          offset;
+    int          position;
+    logic [8:0]  set;
+
+    start_schedule(first_stamp);
+
+    // Both passes are kept clear of a change of bit 13, which would age a young half copied to the
+    // wrong set before its re-read and hide the copy.
+    position = first_stamp % 8192;
+    start = position < 16 || position > 8192 - 600 ? (8192 + 16 - position) % 8192 : 0;
+
+    for (int g = 0; g < 128; g++) begin
+      for (int k = 0; k < 4; k++) begin
+        set = 9'(4 * g + (g + k) % 4);
+        offset = start + 4 * g + 9 * k;
+        schedule_flow(offset, flow_hash(set, 13'(1000 + set), 4'd0), 7'd6, 4'd0, FLOW_FIRST, "group entry");
+        schedule_flow(offset + 16394, flow_hash(set, 13'(1000 + set), 4'd8), 7'd6, 4'd8, FLOW_EXPIRED,
+                      k == 0 ? "group re-read, first of its group" : "group re-read, behind its neighbours");
       end
-      index++;
     end
-    $display("re-reads 2^14 ticks or more after the write: %0d restarted", restarted);
-    $display("re-reads within GAP across a change of bit 13: %0d kept their path", kept);
-    foreach (case_total[name])
-      $display("%s: %0d of %0d on the expected path", name, case_right[name], case_total[name]);
 
-    // Every case has a free way or an expired one, so no live entry is evicted.
-    read_register(HITS, count_hits);
-    read_register(NEW_FLOWLETS, count_new);
-    read_register(RESTARTS, count_restarts);
-    read_register(LIVE_EVICTIONS, count_evictions);
-    $display("HITS %0d NEW_FLOWLETS %0d RESTARTS %0d LIVE_EVICTIONS %0d, expected %0d %0d %0d 0", count_hits,
-             count_new, count_restarts, count_evictions, live, first + expired, expired);
-    if (count_hits != live || count_new != first + expired || count_restarts != expired || count_evictions != 0)
-      fail("counters of the flowlets idle for a wrap differ from the schedule");
+    play_schedule(first_stamp);
   endtask
 
   // resets
