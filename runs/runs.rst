@@ -316,6 +316,15 @@ utilization of the core.
      - 0 (global route)
      - 0 (router; sign-off's routing and DRC)
      - 85,745 cells, 59.4% (final)
+   * - route trial 15 (placement 18), ``make finish``
+     - d6befa1 (flow of 5a4ddd2)
+     - detailed route, not finished (100 violations after 17 iterations)
+     - -13.08 (placement); -59.98 (global route)
+     - -607.6 (global route)
+     - -17.99 (global route)
+     - 0 (global route)
+     - 100 (router, iteration 17)
+     - 93,003 cells, 65% (global route)
 
 RTL freeze
 ----------
@@ -324,7 +333,10 @@ The RTL is frozen at commit f3454d0. Its scan netlist has 8,944.8 um2 of
 standard cells, and the macros add 3,183.5 um2. Over 0.52, as a 1.5:1
 rectangle on the row and site grid, that gives a die of 189.648 x 126.360 um
 (23,963.9 um2) and a core of 187.488 x 124.200 um, which ``flow/outline.tcl``
-holds from commit 86ffd9a on.
+holds from commit 86ffd9a on. The RTL changed from ``ebbffbe`` for two
+decision faults (the feedback search start per leaf and the flowlet sets'
+young halves), and the outline was kept. Its synthesis at ``d6befa1`` is
+71,891 logic cells, 58.2% of the frozen core.
 
 Records
 -------
@@ -385,6 +397,9 @@ Records
 - `route_trial_14.rst`: the closing run of ``e489041``, whose sign-off failed
   on the clock slew of one leaf that the port-register patch's route had
   taken round a detour, with the flavour-only patch tried on its database
+- `route_trial_15.rst`: the first layout of the RTL with the feedback search
+  start per leaf and the flowlet sets' young halves, whose detailed route had
+  not converged when the session ended, with the density and setup by stage
 - `stage_timing.rst`: each timing stage's set-up against sign-off's on route
   trial 9's final database, with the constraints read before and after the
   wires

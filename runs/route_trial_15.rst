@@ -1,0 +1,120 @@
+Route trial 15
+==============
+
+Route trial 15 is the first layout of the RTL that repairs two decision
+faults: the feedback search of a destination leaf now starts at a count of
+that leaf's own descriptors, and each flowlet set keeps two young-half
+flip-flops, so that an entry idle for 2^13 ticks or more is never live
+(``GAP`` has 13 bits). It ran ``make finish THREADS=12`` of commit
+``d6befa1`` from an empty build folder, in a detached checkout that nothing
+moved, with the flow and constraints of the release 1.2 candidate (route
+trial 14's flow, with the changed-bit array taking only the changed-bit
+flops of each row gate, ``5a4ddd2``). The plan was to run ``make signoff``
+on the finished database from the first commit whose bench held the new
+reference model, since the layout stages read nothing of the model or the
+bench. The session ended before the flow reached the ECO, so nothing of
+this run has been signed off.
+
+By stage
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - route trial 15 (``d6befa1``)
+     - frozen RTL (route trials 12 to 14)
+   * - synthesis
+     - 71,891 logic cells, 11,575 flip-flops, 509 clock gates, 9,515.9 um2
+     - 62,647 logic cells, 9,990 flip-flops, 380 clock gates, 8,225.7 um2
+   * - floorplan (flip-flops at scan area)
+     - 58.2% of the frozen core
+     - 52%
+   * - placement
+     - 60%, WNS -13.08 ps (ideal clocks)
+     -
+   * - clock tree
+     - 65%, setup -1.04 ps, hold -27.46 ps; 1,195 hold buffers, hold repair
+       stopped at -31.96 ps
+     - setup +0.24 ps, hold -3.80 ps
+   * - global route
+     - no overflow (38.4% of the resource used, M2 53.0%), 831,819 um;
+       setup -59.98 ps, hold -17.99 ps at SS
+     - no overflow; setup -27.45 ps, hold -24.73 ps
+   * - detailed route
+     - 100 violations after 17 iterations, 2 h 6 min in (48,556 after the
+       first pass, 177 after 12, 113 after 14), still running when the
+       session ended
+     - 0 violations in 43 min 52 s for 585,147 um (route trial 13)
+
+The router's last count of violations before the session ended, by type
+and layer::
+
+   Viol/Layer          M2     M3     V3     M4     V4
+   CutSpcTbl            0      0      5      0      2
+   EOL                  5      2      0      1      0
+   Metal Spacing        2     16      0      0      0
+   Short               17      8      0      5      0
+   eolKeepOut          24      7      0      6      0
+
+Cause of the slow route
+-----------------------
+
+The violations sit on M2 to M4, in pin access. The placer lifted its
+target density from 0.6 to about 0.74 on its routability rounds (3,000 to
+3,300 estimated overflowed tiles, 4 to 4.5%); the frozen RTL's figures for
+this were not kept. A count of placed cell area in 10 um bins of the global-route
+database, run by hand outside the flow, found 21 of 241 bins at 85% to 94%,
+all in two places: the changed-bit array at the west edge (x 10 to 30 um,
+y 30 to 80 um), where the 512 search-start flip-flops and their increment
+and read logic joined the 2,048 fixed changed bits behind the same row
+gates, and the band of the age array between the leaf-table pairs (x 40 to
+80 um, y 40 to 80 um). The placement picture below shows both. Moving the
+search-start counts out of the changed-bit rows, and the young halves away
+from the age band, are the first changes to try, judged at placement by the
+same bin count and at global route.
+
+Setup at global route
+---------------------
+
+The worst path runs from the egress leaf register to the enable of a
+changed-bit row gate. The row gate sits high in the tree (clock at 292.2 ps)
+and the launching register low (499.9 ps), so the path loses 208 ps to the
+tree::
+
+   499.9   clock network delay at egress0_leaf[1]/CLK
+   1188.7  arrival at u_changed_bits.row[112].u_row_gate.u_gate/ENA
+   1181.1  clock network delay at the gate's CLK, one period later
+   -59.98  slack
+
+The port registers' leaves read 487.7 to 512.6 ps at global route. Route
+trial 14's port registers averaged 392.1 ps at sign-off; its global-route
+figure was not kept. The 129 more clock gates and 1,585 more flip-flops
+deepen the tree. Every path from a late
+register to an early clock gate loses that much. The ECO's setup round did
+not run on this database, so whether it recovers the difference is not
+known.
+
+Checks on the RTL of this run
+-----------------------------
+
+On ``710cffa`` (the RTL of ``d6befa1`` with the new model and bench),
+sign-off's coverage and mutant checks passed (``--only coverage,mutants``),
+and on ``b62784f`` its design and bench checks passed with all 11 bench runs
+and its mutant check caught 29 of 30 mutants over all modules and 20 of 20
+in control logic. The one survivor is the known one, an inverted write clock
+on one leaf-table macro. These are partial sign-off runs (``SIGNOFF
+PARTIAL``), not a closing run.
+
+Open
+----
+
+- The detailed route did not finish, and nothing after it ran: the ECO,
+  the patches, fill, sign-off, the own checks and the views.
+- The density of the changed-bit array and of the age band, above.
+- The setup loss to the deeper tree, above.
+
+The placement of this run, drawn by ``scripts/layout_image.py`` in the place
+stage:
+
+.. image:: route_trial_15_place.png

@@ -18,8 +18,27 @@ passed and none open, and the picture above is its layout. Its tree met
 sign-off's clock check at the register and macro clock pins, but read up to
 113.0 ps of clock slew at SS inside the tree.
 
-The flow has changed since then, without touching the RTL, the outline or
-the locked limits: both SDCs hold the clock slew to 60 ps at every pin and
+**The RTL has changed since** to repair two decision faults, so neither
+release 1.1 nor any later layout holds the current design. From `ebbffbe`
+and `d6befa1` the feedback search of each destination leaf starts at a count
+of that leaf's own descriptors, so a changed from-leaf entry is carried at
+least once in any 17 descriptors to its leaf, whatever the traffic to other
+leaves, and each flowlet set keeps two young-half flip-flops, with old
+entries retired by a timestamp write, so a flowlet entry idle for 2^13 ticks
+or more is never live. ``GAP`` has 13 bits for that. The interface, the
+reference model and the bench follow (`test=feedback` and `test=flowlets`
+fail on the earlier RTL and pass now), and a review of the change is in the
+design review, rows L1 to L8. The outline stays as frozen. Synthesis went
+from 62,647 to 71,891 logic cells, 58.2% of the frozen core. Route trial 15,
+the first layout of this RTL (`make finish THREADS=12` of `d6befa1` from an
+empty build folder), placed at 60% and routed globally with no overflow and
+-59.98 ps of setup at SS, but its detailed route had not converged (100
+violations after 17 iterations, in the dense changed-bit array and age band)
+when this session ended, so **the current RTL has no signed-off layout and
+no hand-off views**. Its run record gives the figures by stage.
+
+The flow changed before that as well, without touching the RTL, the outline
+or the locked limits: both SDCs hold the clock slew to 60 ps at every pin and
 corner, the tree stage puts a root buffer at the `clk` pin and mends and
 balances the tree on global routes, every timing stage reads its wires
 before its constraints, the ECO moves no register, a slew patch splits the
@@ -46,14 +65,17 @@ slack and electrical checks (clock slew 46.5 ps at TT, port skew 36.6 ps,
 setup +1.38 ps at SS, hold +3.23 ps at FF) and the own port-skew and
 clock-slew checks (20.4 ps and 56.8 ps at SS), but the hold patch's own
 check failed on one clock net that its route had rewired. That was a
-continuation, not a closing run, and no other sign-off check ran on it. The figures below
-name their run, and the run records of route trials 9 and 11 to 14 give the
-runs.
+continuation, not a closing run, and no other sign-off check ran on it.
+The figures below name their run, and the run records of route trials 9 and
+11 to 15 give the runs. The table's layout figures are of the RTL before the
+repair; route trial 15 has none past global route.
 
 | target | specification | release 1.1 (route trial 9, final database) | route trial 14 (`e489041`, final database) | status |
 |---|---|---|---|---|
 | ingress and egress rate, sustained workload | 100% | 100% and 100% (bench, `test=workload`, on the RTL); the final netlist passes every bench run in gate-level simulation | the same (sign-off's bench and gate-level checks pass) | met |
-| latency, descriptor in to decision out | at most 8 cycles | 6 cycles (bench) | RTL unchanged | met |
+| latency, descriptor in to decision out | at most 8 cycles | 6 cycles (bench) | RTL unchanged | met (6 cycles on the bench of `b62784f` too) |
+| changed from-leaf entry carried to its leaf | requirement 1 (the far leaf's copy must follow) | could be passed over for ever | the same | met in the RTL from `ebbffbe`: at least once in any 17 descriptors to the leaf (interface; `test=feedback`) |
+| flowlet entry idle past the gap | restarts (requirement 1) | came back live after multiples of 2^14 ticks | the same | met in the RTL from `ebbffbe` (`test=flowlets`); not yet laid out |
 | core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | +7.36 ps at SS, +137.3 ps at TT, +201.1 ps at FF (sign-off) | +1.53 ps at SS, +127.4 ps at TT, +192.1 ps at FF (sign-off) | met in 1.1 |
 | hold | WNS >= 0 | +2.85 ps at FF, +13.5 ps at TT, +23.8 ps at SS in func, and the same at FF and TT in shift (sign-off) | +3.22 ps at FF, +8.68 ps at TT, +19.88 ps at SS, in func and in shift (sign-off) | met in 1.1 |
 | routing | no overflow, no DRC | no global-route overflow, no router violation; sign-off's routing, DRC and LVS pass | the same | met in 1.1 |
@@ -69,15 +91,19 @@ runs.
 ## Status
 
 Closed: specification and interface, review tables, reference model, RTL at
-full size, testbench (14 runs, all passing), coverage (100% of lines, 99.7%
-of branches), mutants (96.7% of all and 100% of control mutants caught),
-constraints of both modes and the flow from synthesis to GDS. Release 1.1
+full size, testbench (11 runs, all passing on `b62784f`), coverage (100% of
+lines, 99.7% of branches on `710cffa`), mutants (96.7% of all and 100% of
+control mutants caught on `b62784f`), constraints of both modes and the flow
+from synthesis to GDS. The repair of the two decision faults is closed in
+the RTL, the interface, the model and the bench, with its review; its
+layout is open. Release 1.1
 gave SIGNOFF PASS with `make signoff` from an empty build folder, and its
 hand-off views and their checks passed, but it is not signed off, because
 the own port-skew check failed on it. CI passes within 20 minutes (654 s for `e0ad861` on a fresh
 clone with an empty HOME).
 
-RTL freeze: the RTL is frozen at `f3454d0`. The outline that the
+RTL freeze: the RTL was frozen at `f3454d0`, and changed from `ebbffbe`
+for the two decision faults, with the outline kept. The outline that the
 specification's utilization gives from its scan netlist (8,944.8 um2 of
 standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 189.648 x 126.360 um (23,963.9 um2) with a core of 187.488 x 124.200 um, and
@@ -85,6 +111,17 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 
 Open:
 
+- A signed-off layout of the current RTL. Route trial 15 (`d6befa1`) did
+  not finish its detailed route in this session: 100 violations on M2 to M4
+  after 17 iterations, with 21 of 241 bins of 10 um at 85% to 94% cell area,
+  in the changed-bit array (which now also holds the 512 search-start
+  flip-flops) and in the age band. Setup at global route was -59.98 ps,
+  because the tree is about 90 ps deeper at the port registers and a
+  changed-bit row gate's enable comes from a late register. Its run record
+  names the changes to try first.
+- The design-review row L4 case (a lookup at distance 5 behind a
+  retirement) passes on the bench with and without the RTL's guard for it,
+  so that guard is not shown to be needed by any test.
 - Release 1.2. Route trial 14 (`e489041`), the first closing run with the
   slew patch and an ECO that moves no register, passed 27 sign-off checks
   and failed the clock check on one leaf's clock slew (65.66 ps at TT). The
@@ -154,8 +191,8 @@ folder gave route trial 9's figures and **SIGNOFF PASS**; `signoff run
 signoff/leaf_lb.toml --release` on its build folder passes as well (29
 checks). The own port-skew check failed on it, so its `make signoff` ended
 with an error after the views. Release 1.1 is rebuilt from a checkout of
-`0cd27fd`; `main` builds the changed flow, which has not yet completed a
-closing run. Release 1.0 (`68830f5`, route trial 8) was not signed off.
+`0cd27fd`; `main` builds the changed flow and the changed RTL, which have
+not yet completed a closing run together. Release 1.0 (`68830f5`, route trial 8) was not signed off.
 
 The chip team takes release 1.1's views, which `make views` builds into
 `build/flow/views` (the integration notes describe them). On route trial 9
