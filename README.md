@@ -95,12 +95,12 @@ full size, testbench (11 runs, all passing on `b62784f`), coverage (100% of
 lines, 99.7% of branches on `710cffa`), mutants (96.7% of all and 100% of
 control mutants caught on `b62784f`), constraints of both modes and the flow
 from synthesis to GDS. The repair of the two decision faults is closed in
-the RTL, the interface, the model and the bench, with its review; its
-layout is open. Release 1.1
-gave SIGNOFF PASS with `make signoff` from an empty build folder, and its
-hand-off views and their checks passed, but it is not signed off, because
-the own port-skew check failed on it. CI passes within 20 minutes (654 s for `e0ad861` on a fresh
-clone with an empty HOME).
+the RTL, the interface, the model and the bench, with its review; its layout
+is open. Release 1.1 gave SIGNOFF PASS with `make signoff` from an empty
+build folder, and its hand-off views and their checks passed, but it is not
+signed off, because the own port-skew check failed on it. CI passes within
+20 minutes (730 s for `b62784f` on a fresh clone with an empty HOME, beside
+route trial 15's detailed route on 12 threads).
 
 RTL freeze: the RTL was frozen at `f3454d0`, and changed from `ebbffbe`
 for the two decision faults, with the outline kept. The outline that the
