@@ -12,8 +12,9 @@ trial 14's flow, with the changed-bit array taking only the changed-bit
 flops of each row gate, ``5a4ddd2``). The plan was to run ``make signoff``
 on the finished database from the first commit whose bench held the new
 reference model, since the layout stages read nothing of the model or the
-bench. The session ended before the flow reached the ECO, so nothing of
-this run has been signed off.
+bench. The detailed route came down to 3 violations and stayed there, and
+the session ended with it still in its search-and-repair rounds, so the flow
+never reached the ECO and nothing of this run has been signed off.
 
 By stage
 --------
@@ -42,13 +43,14 @@ By stage
        setup -59.98 ps, hold -17.99 ps at SS
      - no overflow; setup -27.45 ps, hold -24.73 ps
    * - detailed route
-     - 100 violations after 17 iterations, 2 h 6 min in (48,556 after the
-       first pass, 177 after 12, 113 after 14), still running when the
-       session ended
+     - 3 violations on M3 after 41 of 64 iterations, 2 h 50 min in (48,556
+       after the first pass, 177 after 12, 100 after 16 and 17, 7 after 24,
+       3 from 28 on), 689,560 um, still running when the session ended; the
+       stage fails on any violation left
      - 0 violations in 43 min 52 s for 585,147 um (route trial 13)
 
-The router's last count of violations before the session ended, by type
-and layer::
+The router's violations by type and layer after iteration 17 and after its
+last iteration before the session ended::
 
    Viol/Layer          M2     M3     V3     M4     V4
    CutSpcTbl            0      0      5      0      2
@@ -57,10 +59,14 @@ and layer::
    Short               17      8      0      5      0
    eolKeepOut          24      7      0      6      0
 
+   Viol/Layer          M3
+   Metal Spacing        2
+   Short                1
+
 Cause of the slow route
 -----------------------
 
-The violations sit on M2 to M4, in pin access. The placer lifted its
+The violations sat on M2 to M4, in pin access, and the last three on M3. The placer lifted its
 target density from 0.6 to about 0.74 on its routability rounds (3,000 to
 3,300 estimated overflowed tiles, 4 to 4.5%); the frozen RTL's figures for
 this were not kept. A count of placed cell area in 10 um bins of the global-route
@@ -109,8 +115,10 @@ PARTIAL``), not a closing run.
 Open
 ----
 
-- The detailed route did not finish, and nothing after it ran: the ECO,
-  the patches, fill, sign-off, the own checks and the views.
+- The detailed route did not finish (3 violations left), and nothing after
+  it ran: the ECO, the patches, fill, sign-off, the own checks and the
+  views. Where the last three violations lie was not read, since the
+  router writes its report only at the end.
 - The density of the changed-bit array and of the age band, above.
 - The setup loss to the deeper tree, above.
 

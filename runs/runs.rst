@@ -318,12 +318,12 @@ utilization of the core.
      - 85,745 cells, 59.4% (final)
    * - route trial 15 (placement 18), ``make finish``
      - d6befa1 (flow of 5a4ddd2)
-     - detailed route, not finished (100 violations after 17 iterations)
+     - detailed route, not finished (3 violations after 41 of 64 iterations)
      - -13.08 (placement); -59.98 (global route)
      - -607.6 (global route)
      - -17.99 (global route)
      - 0 (global route)
-     - 100 (router, iteration 17)
+     - 3 (router, iteration 41)
      - 93,003 cells, 65% (global route)
 
 RTL freeze
@@ -398,8 +398,9 @@ Records
   on the clock slew of one leaf that the port-register patch's route had
   taken round a detour, with the flavour-only patch tried on its database
 - `route_trial_15.rst`: the first layout of the RTL with the feedback search
-  start per leaf and the flowlet sets' young halves, whose detailed route had
-  not converged when the session ended, with the density and setup by stage
+  start per leaf and the flowlet sets' young halves, whose detailed route was
+  still 3 violations short when the session ended, with the density and
+  setup by stage
 - `stage_timing.rst`: each timing stage's set-up against sign-off's on route
   trial 9's final database, with the constraints read before and after the
   wires

@@ -32,9 +32,9 @@ design review, rows L1 to L8. The outline stays as frozen. Synthesis went
 from 62,647 to 71,891 logic cells, 58.2% of the frozen core. Route trial 15,
 the first layout of this RTL (`make finish THREADS=12` of `d6befa1` from an
 empty build folder), placed at 60% and routed globally with no overflow and
--59.98 ps of setup at SS, but its detailed route had not converged (100
-violations after 17 iterations, in the dense changed-bit array and age band)
-when this session ended, so **the current RTL has no signed-off layout and
+-59.98 ps of setup at SS, but its detailed route was still 3 violations
+short after 41 of its 64 rounds (around the dense changed-bit array and age
+band) when this session ended, so **the current RTL has no signed-off layout and
 no hand-off views**. Its run record gives the figures by stage.
 
 The flow changed before that as well, without touching the RTL, the outline
@@ -112,8 +112,9 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 Open:
 
 - A signed-off layout of the current RTL. Route trial 15 (`d6befa1`) did
-  not finish its detailed route in this session: 100 violations on M2 to M4
-  after 17 iterations, with 21 of 241 bins of 10 um at 85% to 94% cell area,
+  not finish its detailed route in this session: 3 violations on M3 after
+  41 of 64 rounds (100 after 17), with 21 of 241 bins of 10 um at 85% to 94%
+  cell area,
   in the changed-bit array (which now also holds the 512 search-start
   flip-flops) and in the age band. Setup at global route was -59.98 ps,
   because the tree is about 90 ps deeper at the port registers and a
