@@ -33,8 +33,8 @@ from 62,647 to 71,891 logic cells, 58.2% of the frozen core. Route trial 15,
 the first layout of this RTL (`make finish THREADS=12` of `d6befa1` from an
 empty build folder), placed at 60% and routed globally with no overflow and
 -59.98 ps of setup at SS, but its detailed route was still 3 violations
-short after 41 of its 64 rounds (around the dense changed-bit array and age
-band) when this session ended, so **the current RTL has no signed-off layout and
+short after 41 of its 64 rounds when this session ended (the changed-bit
+array and the age band are at 85% to 94% cell area), so **the current RTL has no signed-off layout and
 no hand-off views**. Its run record gives the figures by stage.
 
 The flow changed before that as well, without touching the RTL, the outline
