@@ -776,9 +776,9 @@ the RTL.
        eight times, and the 1,536 new flip-flops are the least state that
        keeps liveness exact with no spare bit in the macro word. The layout
        run on the changed netlist is the test. Open: route trial 15 routed
-       globally with no overflow, but its detailed route was still 3
-       violations short after 41 of 64 rounds when the session ended, with
-       the changed-bit array and the age band at 85% to 94% cell area.
+       globally with no overflow, but its detailed route was still 1
+       violation short after 48 of 64 rounds when the session ended, at 65%
+       utilization after the clock tree against the frozen RTL's 58%.
      - route trial 15
    * - L6
      - The Size section's estimate and range no longer matched synthesis,

@@ -12,8 +12,8 @@ trial 14's flow, with the changed-bit array taking only the changed-bit
 flops of each row gate, ``5a4ddd2``). The plan was to run ``make signoff``
 on the finished database from the first commit whose bench held the new
 reference model, since the layout stages read nothing of the model or the
-bench. The detailed route came down to 3 violations and stayed there, and
-the session ended with it still in its search-and-repair rounds, so the flow
+bench. The detailed route came down to 1 violation in its search-and-repair
+rounds and was still in them when the session ended, so the flow
 never reached the ECO and nothing of this run has been signed off.
 
 By stage
@@ -24,7 +24,8 @@ By stage
 
    * - stage
      - route trial 15 (``d6befa1``)
-     - frozen RTL (route trials 12 to 14)
+     - frozen RTL (route trials 12 to 14; placement and tree of ``e36266f``
+       again in this session)
    * - synthesis
      - 71,891 logic cells, 11,575 flip-flops, 509 clock gates, 9,515.9 um2
      - 62,647 logic cells, 9,990 flip-flops, 380 clock gates, 8,225.7 um2
@@ -33,24 +34,24 @@ By stage
      - 52%
    * - placement
      - 60%, WNS -13.08 ps (ideal clocks)
-     -
+     - 54%, WNS -9.56 ps (ideal clocks)
    * - clock tree
      - 65%, setup -1.04 ps, hold -27.46 ps; 1,195 hold buffers, hold repair
        stopped at -31.96 ps
-     - setup +0.24 ps, hold -3.80 ps
+     - 58%, setup +0.24 ps, hold -3.80 ps; 4,079 hold buffers
    * - global route
      - no overflow (38.4% of the resource used, M2 53.0%), 831,819 um;
        setup -59.98 ps, hold -17.99 ps at SS
      - no overflow; setup -27.45 ps, hold -24.73 ps
    * - detailed route
-     - 3 violations on M3 after 41 of 64 iterations, 2 h 50 min in (48,556
-       after the first pass, 177 after 12, 100 after 16 and 17, 7 after 24,
-       3 from 28 on), 689,560 um, still running when the session ended; the
-       stage fails on any violation left
+     - 1 violation on M3 after 48 of 64 iterations, 3 h 28 min in (48,556
+       after the first pass, 177 after 12, 100 after 16 and 17, 3 after 33
+       and 41), 689,575 um, still running when the session ended; the stage
+       fails on any violation left
      - 0 violations in 43 min 52 s for 585,147 um (route trial 13)
 
-The router's violations by type and layer after iteration 17 and after its
-last iteration before the session ended::
+The router's violations by type and layer after iteration 17 and during
+iterations 33 to 41::
 
    Viol/Layer          M2     M3     V3     M4     V4
    CutSpcTbl            0      0      5      0      2
@@ -66,19 +67,55 @@ last iteration before the session ended::
 Cause of the slow route
 -----------------------
 
-The violations sat on M2 to M4, in pin access, and the last three on M3. The placer lifted its
-target density from 0.6 to about 0.74 on its routability rounds (3,000 to
-3,300 estimated overflowed tiles, 4 to 4.5%); the frozen RTL's figures for
-this were not kept. A count of placed cell area in 10 um bins of the global-route
-database, run by hand outside the flow, found 21 of 241 bins at 85% to 94%,
-all in two places: the changed-bit array at the west edge (x 10 to 30 um,
-y 30 to 80 um), where the 512 search-start flip-flops and their increment
-and read logic joined the 2,048 fixed changed bits behind the same row
-gates, and the band of the age array between the leaf-table pairs (x 40 to
-80 um, y 40 to 80 um). The placement picture below shows both. Moving the
-search-start counts out of the changed-bit rows, and the young halves away
-from the age band, are the first changes to try, judged at placement by the
-same bin count and at global route.
+The violations sat on M2 to M4, in pin access, and the last ones on M3 (one
+metal-spacing fault after iteration 48).
+The placer lifted its target density from 0.6 to about 0.74 on its
+routability rounds (3,000 to 3,300 estimated overflowed tiles, 4 to 4.5%).
+A count of placed cell area in 10 um bins, run by hand outside the flow on
+this run's databases and on the frozen RTL (``e36266f``, ``make place`` and
+``make cts`` with 10 threads in a build folder of its own), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - utilization
+     - bins at 85% or more
+     - bins at 80% or more
+     - densest bin
+   * - frozen RTL, placement
+     - 54%
+     - 0 of 241
+     - 8
+     - 83.9%
+   * - frozen RTL, clock tree
+     - 58%
+     - 16
+     - 28
+     - 95.7%
+   * - this run, placement
+     - 60%
+     - 0
+     - 8
+     - 84.9%
+   * - this run, clock tree
+     - 65%
+     - 19
+     - 30
+     - 93.9%
+
+The dense bins are the same in both, the changed-bit array at the west edge
+(x 10 to 30 um, y 30 to 80 um) and the band of the age array between the
+leaf-table pairs (x 40 to 90 um, y 40 to 90 um), where the tree stage's clock
+and hold buffers land. Of the new flip-flops, one search-start count and 22
+young-half flip-flops lie in them. The arrays are therefore not what is new.
+What is new is seven points more utilization everywhere after the tree (65%
+against 58%) and 18% more wire (689,560 um against route trial 13's 585,147
+um), which the router met with 48,556 violations after its first pass and
+one that it had not cleared after 48 rounds. Lower utilization, by less
+area for the young halves and the search-start counts or by fewer hold and
+clock buffers, is the first thing to try, judged by the router's first
+passes as well as at global route, which showed no overflow here.
 
 Setup at global route
 ---------------------
@@ -115,11 +152,11 @@ PARTIAL``), not a closing run.
 Open
 ----
 
-- The detailed route did not finish (3 violations left), and nothing after
-  it ran: the ECO, the patches, fill, sign-off, the own checks and the
-  views. Where the last three violations lie was not read, since the
+- The detailed route did not finish (1 violation left after 48 rounds), and
+  nothing after it ran: the ECO, the patches, fill, sign-off, the own checks
+  and the views. Where the last violation lies was not read, since the
   router writes its report only at the end.
-- The density of the changed-bit array and of the age band, above.
+- Utilization after the clock tree, above.
 - The setup loss to the deeper tree, above.
 
 The placement of this run, drawn by ``scripts/layout_image.py`` in the place

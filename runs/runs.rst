@@ -318,12 +318,12 @@ utilization of the core.
      - 85,745 cells, 59.4% (final)
    * - route trial 15 (placement 18), ``make finish``
      - d6befa1 (flow of 5a4ddd2)
-     - detailed route, not finished (3 violations after 41 of 64 iterations)
+     - detailed route, not finished (1 violation after 48 of 64 iterations)
      - -13.08 (placement); -59.98 (global route)
      - -607.6 (global route)
      - -17.99 (global route)
      - 0 (global route)
-     - 3 (router, iteration 41)
+     - 1 (router, iteration 48)
      - 93,003 cells, 65% (global route)
 
 RTL freeze
@@ -399,7 +399,7 @@ Records
   taken round a detour, with the flavour-only patch tried on its database
 - `route_trial_15.rst`: the first layout of the RTL with the feedback search
   start per leaf and the flowlet sets' young halves, whose detailed route was
-  still 3 violations short when the session ended, with the density and
+  still 1 violation short when the session ended, with the density and
   setup by stage
 - `stage_timing.rst`: each timing stage's set-up against sign-off's on route
   trial 9's final database, with the constraints read before and after the

@@ -32,9 +32,9 @@ design review, rows L1 to L8. The outline stays as frozen. Synthesis went
 from 62,647 to 71,891 logic cells, 58.2% of the frozen core. Route trial 15,
 the first layout of this RTL (`make finish THREADS=12` of `d6befa1` from an
 empty build folder), placed at 60% and routed globally with no overflow and
--59.98 ps of setup at SS, but its detailed route was still 3 violations
-short after 41 of its 64 rounds when this session ended (the changed-bit
-array and the age band are at 85% to 94% cell area), so **the current RTL has no signed-off layout and
+-59.98 ps of setup at SS, but its detailed route was still 1 violation
+short after 48 of its 64 rounds when this session ended (65% utilization
+after the clock tree, against the frozen RTL's 58%), so **the current RTL has no signed-off layout and
 no hand-off views**. Its run record gives the figures by stage.
 
 The flow changed before that as well, without touching the RTL, the outline
@@ -112,14 +112,14 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 Open:
 
 - A signed-off layout of the current RTL. Route trial 15 (`d6befa1`) did
-  not finish its detailed route in this session: 3 violations on M3 after
-  41 of 64 rounds (100 after 17), with 21 of 241 bins of 10 um at 85% to 94%
-  cell area,
-  in the changed-bit array (which now also holds the 512 search-start
-  flip-flops) and in the age band. Setup at global route was -59.98 ps,
-  because the tree is about 90 ps deeper at the port registers and a
-  changed-bit row gate's enable comes from a late register. Its run record
-  names the changes to try first.
+  not finish its detailed route in this session: 1 violation on M3 after
+  48 of 64 rounds (100 after 17, 3 after 33). After the clock tree it stood at 65%
+  utilization against the frozen RTL's 58%, with 18% more wire; its dense
+  spots, the changed-bit array and the age band, were as dense in the
+  frozen RTL. Setup at global route was -59.98 ps, because the tree is
+  deeper (port registers at 487.7 to 512.6 ps) and a changed-bit row gate's
+  enable comes from a late register. Its run record names the changes to
+  try first.
 - The design-review row L4 case (a lookup at distance 5 behind a
   retirement) passes on the bench with and without the RTL's guard for it,
   so that guard is not shown to be needed by any test.
