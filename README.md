@@ -25,17 +25,18 @@ of that leaf's own descriptors, so a changed from-leaf entry is carried at
 least once in any 17 descriptors to its leaf, whatever the traffic to other
 leaves, and each flowlet set keeps two young-half flip-flops, with old
 entries retired by a timestamp write, so a flowlet entry idle for 2^13 ticks
-or more is never live. ``GAP`` has 13 bits for that. The interface, the
+or more is never live. `GAP` has 13 bits for that. The interface, the
 reference model and the bench follow (`test=feedback` and `test=flowlets`
 fail on the earlier RTL and pass now), and a review of the change is in the
 design review, rows L1 to L8. The outline stays as frozen. Synthesis went
 from 62,647 to 71,891 logic cells, 58.2% of the frozen core. Route trial 15,
 the first layout of this RTL (`make finish THREADS=12` of `d6befa1` from an
 empty build folder), placed at 60% and routed globally with no overflow and
--59.98 ps of setup at SS, but its detailed route was still 1 violation
-short after 48 of its 64 rounds when this session ended (65% utilization
-after the clock tree, against the frozen RTL's 58%), so **the current RTL has no signed-off layout and
-no hand-off views**. Its run record gives the figures by stage.
+-59.98 ps of setup at SS, but its detailed route was still 1 violation short
+after 48 of its 64 rounds when this session ended (65% utilization after the
+clock tree, against the frozen RTL's 58%), so **the current RTL has no
+signed-off layout and no hand-off views**. Its run record gives the figures
+by stage.
 
 The flow changed before that as well, without touching the RTL, the outline
 or the locked limits: both SDCs hold the clock slew to 60 ps at every pin and
