@@ -139,10 +139,12 @@ $(FLOW_DIR)/grt.odb: $(STAMP_DIR)/grt
 route: $(FLOW_DIR)/route.odb
 
 $(STAMP_DIR)/route: flow/route.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/grt.odb FORCE
-	+@$(call stamp,THREADS CORNERS DROUTE_ITERATIONS ALLOW_DRC)
+	+@$(call stamp,THREADS CORNERS DROUTE_ITERATIONS ALLOW_DRC ECO_REROUTE)
 
+# the route stage reads ECO_REROUTE: where the hold round routes the whole block again, this
+# route only gives the setup round its wires (flow/route.tcl)
 $(FLOW_DIR)/route.odb: $(STAMP_DIR)/route
-	$(call openroad,flow/route.tcl,route)
+	ECO_REROUTE=$(ECO_REROUTE) $(call openroad,flow/route.tcl,route)
 
 # timing ECO on the routed database: setup at the slow corner alone, then hold at the fast one
 eco: $(FLOW_DIR)/hold_patch.odb

@@ -27,7 +27,7 @@ load_design $input
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set reports $flow_dir/reports
-set_routing_resources
+set_routing_resources route
 
 proc extracted {} {
   global platform_dir corners flow_dir kind
@@ -255,7 +255,9 @@ proc route_round {drc} {
     utl::report "DRT-1231 on $name: $count of its nets lose their wires; route again ($attempt)"
   }
 }
-set route_iterations [expr {$reroute ? 30 : 20}]
+# the whole-block route gets the route stage's full 64 rounds: route trial 15's route of the
+# repaired RTL still held 3 violations after 33 rounds and 1 after 48
+set route_iterations [expr {$reroute ? 64 : 20}]
 file delete $reports/eco_${kind}_drc.rpt [file rootname $output]_drc.odb
 route_round $reports/eco_${kind}_drc.rpt
 check_placement -verbose

@@ -320,7 +320,7 @@ if {![dict size $groups]} {
   file copy -force $::env(PATCH_SPEF) $::env(PATCH_SPEF_OUT)
   exit
 }
-set_routing_resources
+set_routing_resources route
 global_route -start_incremental
 
 # buffers

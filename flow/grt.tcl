@@ -27,7 +27,7 @@ foreach net [$block getNets] {
 puts "non-default rules taken off $ruled nets"
 
 # global route
-set_routing_resources
+set_routing_resources route
 
 # the router stops on overflow (GRT-0116). ALLOW_CONGESTION=1 lets a trial go on and write the
 # database over an overflowing route, so that its hot spots can be read. Each rip-up iteration

@@ -389,7 +389,7 @@ for {set round 1} {$round == 1 ? $spread > $goal : ($round == 2 && $spread > $ag
     set predicted $measured
     set steps [dict create]
   } else {
-    set_routing_resources
+    set_routing_resources route
     global_route -start_incremental
     lassign [plan_steps $leaves $step] centre predicted steps
   }

@@ -103,13 +103,26 @@ proc cell_counts {} {
 
 # routing layers and global-route margins
 # signals and clocks use M2 to M7 and keep out of the M7 bands, whose obstructions the router
-# reads. M8 and M9 carry the supply alone. The margin left for the detailed router is the kit's
-# 25% on M2 to M4, where the pins are, and 10% on M5 to M7: over the macros only M6 runs east to
-# west, and it held most of the overflow of placement 12's global route (1,836 of 4,820). The
-# placer reads the same margins. With 25% on every layer and the denser M6 and M7 straps of
-# e025137, global placement diverged (GPL-0324).
-proc set_routing_resources {} {
+# reads. M8 and M9 carry the supply alone. Placement and the tree stage (stage "place") leave the
+# detailed router the kit's 25% on M2 to M4, where the pins are, and 10% on M5 to M7: over the
+# macros only M6 runs east to west, and it held most of the overflow of placement 12's global
+# route (1,836 of 4,820). With 25% on every layer and the denser M6 and M7 straps of e025137,
+# global placement diverged (GPL-0324).
+# From the global-route stage on (stage "route") M2 keeps 45% and M3 35%. Route trial 15's
+# detailed route met 48,556 violations after its first pass, most of them shorts and end-of-line
+# faults on M2 and M3 at the cells' pins, with M2 53% used by its global route, and it still held
+# 1 violation after 48 rounds. The placer does not read these margins, so the placement stays
+# as it was.
+proc set_routing_resources {{stage place}} {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M4 0.25
+  if {$stage eq "route"} {
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.35
+    set_global_routing_layer_adjustment M4 0.25
+  } elseif {$stage eq "place"} {
+    set_global_routing_layer_adjustment M2-M4 0.25
+  } else {
+    error "set_routing_resources: stage must be place or route, not $stage"
+  }
   set_global_routing_layer_adjustment M5-M7 0.10
 }

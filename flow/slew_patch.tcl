@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
 source flow/clock_wires.tcl
 set clock_names [clock_nets]
 set clock_before [clock_digests $clock_names]
-set_routing_resources
+set_routing_resources route
 global_route -start_incremental
 
 # groups along the net's longer side, each behind a buffer at its centre
