@@ -323,7 +323,7 @@
     int           gaps [6] = '{0, 1, 2, 3, 37, 200};
     logic [15:0]  masks [6] = '{16'h0001, 16'h8000, 16'h0F00, 16'hAAAA, 16'h7FFE, 16'h1008};
 
-    watchdog_cycles = 90000;
+    watchdog_cycles = 125000;
     start_up();
     write_register(TICK, 32'd0);
 
@@ -491,6 +491,7 @@
 
     wrap_tests();
     group_tests();
+    retirement_tests();
 
     end_of_run();
   endtask
@@ -769,6 +770,49 @@
         schedule_flow(offset + 16394, flow_hash(set, 13'(1000 + set), 4'd8), 7'd6, 4'd8, FLOW_EXPIRED,
                       k == 0 ? "group re-read, first of its group" : "group re-read, behind its neighbours");
       end
+    end
+
+    play_schedule(first_stamp);
+  endtask
+
+  // lookups at distance 5 behind two write-backs of one set that both retire its old way
+  // The first write-back lands before the lookup reads, so the lookup reads young halves. The second reads
+  // the set before the first's retirement is in the array and retires the way again on the lookup's read
+  // edge, where the macro returns the last tick of the half as its timestamp: age 0 at the end of the half,
+  // and 1 to 4 after the change of bit 13. Every such lookup must restart.
+  task automatic retirement_tests();
+    int          first_stamp;
+    int          half_end;
+    int          ending;
+    int          lookup;
+    int          write_back;
+    logic [8:0]  set;
+    logic [12:0] tag;
+    int          ages [6] = '{0, 1, 2, 0, 1, 4};
+    int          spacings [6] = '{1, 3, 5, 2, 4, 5};
+
+    start_schedule(first_stamp);
+
+    // the first end of a half at least 2^14 + 40 ticks after the first descriptor
+    half_end = 16384 + 40;
+    half_end += 8191 - (first_stamp + half_end) % 8192;
+
+    // three cases at that end and three at the next
+    for (int k = 0; k < 6; k++) begin
+      set = 9'(360 + k);
+      tag = 13'(760 + k);
+      ending = half_end + (k / 3) * 8192;
+      lookup = ending + ages[k];
+      write_back = lookup - 5;
+      schedule_flow(ending - 16404 - k, flow_hash(set, tag, 4'd0), 7'd6, 4'd0, FLOW_FIRST, "L4 old entry");
+      schedule_flow(write_back - spacings[k], flow_hash(set, tag + 13'd100, 4'd3), 7'd6, 4'd3, FLOW_FIRST,
+                    "L4 first retirement");
+      schedule_flow(write_back, flow_hash(set, tag + 13'd200, 4'd5), 7'd6, 4'd5, FLOW_FIRST,
+                    "L4 second retirement");
+      schedule_flow(lookup, flow_hash(set, tag, 4'd8), 7'd6, 4'd8, FLOW_EXPIRED, "L4 restart behind two retirements");
+      for (int i = 0; i < 3; i++)
+        schedule_flow(ending + 8 + 3 * (k % 3) + i, flow_hash(set, tag + 13'(100 * ((i + 1) % 3)), 4'd12), 7'd6,
+                      i == 0 ? 4'd3 : i == 1 ? 4'd5 : 4'd8, FLOW_LIVE, "L4 hit behind two retirements");
     end
 
     play_schedule(first_stamp);
