@@ -757,7 +757,7 @@ the RTL.
      - high
      - The RTL drops the previous descriptor's written way from the mask
        when the set index is equal. The text now says so.
-     - bench, ``test=collisions``
+     - bench, ``test=flowlets``
    * - L4
      - Retirements were not forwarded. A lookup at distance 5 reads on the
        retirement's write edge and gets the complement of the new timestamp
@@ -765,7 +765,10 @@ the RTL.
      - high
      - Copies of the retirement mask follow the write-back register, and a
        way retired at distance 5 is taken as old in I4.
-     - bench, ``test=collisions``
+     - bench, ``test=flowlets``: six lookups at distance 5 behind two
+       write-backs of one set that both retire its old way, which hit the
+       retired way on the RTL of ``ebbffbe`` (before the guard) and restart
+       on the current RTL
    * - L5
      - The change raises the standard-cell area at the frozen outline from
        8,225.7 to 9,516.6 um2 in synthesis, 57.9% starting utilization

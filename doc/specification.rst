@@ -253,8 +253,9 @@ when the set index is equal, since its I4 view predates that write.
 leaf's changed-bit row, stepped by the row select of the clear, which marks a
 valid descriptor leaving I5 whether or not it issues a clear. The self-test's
 clear of the changed bits leaves the counts. I3 reads the count of the
-descriptor's leaf and adds the descriptor in I5 when it goes to the same
-leaf, and I4 adds the descriptor in I5 then, when it goes to the same leaf. A leaf's start therefore steps once for each of its own
+descriptor's leaf and adds one when the descriptor then in I5 goes to the
+same leaf, and I4 adds one more when the descriptor in I5 at that edge does.
+A leaf's start therefore steps once for each of its own
 descriptors, and a changed entry cannot be passed over for ever by traffic to
 other leaves.
 

@@ -27,7 +27,9 @@ leaves, and each flowlet set keeps two young-half flip-flops, with old
 entries retired by a timestamp write, so a flowlet entry idle for 2^13 ticks
 or more is never live. `GAP` has 13 bits for that. The interface, the
 reference model and the bench follow (`test=feedback` and `test=flowlets`
-fail on the earlier RTL and pass now), and a review of the change is in the
+fail on the earlier RTL and pass now, and `test=flowlets` also fails on
+`ebbffbe`, before the distance-5 retirement of review row L4 was taken as
+old), and a review of the change is in the
 design review, rows L1 to L8. The outline stays as frozen. Synthesis went
 from 62,647 to 71,891 logic cells, 58.2% of the frozen core. Route trial 15,
 the first layout of this RTL (`make finish THREADS=12` of `d6befa1` from an
@@ -121,9 +123,6 @@ Open:
   deeper (port registers at 487.7 to 512.6 ps) and a changed-bit row gate's
   enable comes from a late register. Its run record names the changes to
   try first.
-- The design-review row L4 case (a lookup at distance 5 behind a
-  retirement) passes on the bench with and without the RTL's guard for it,
-  so that guard is not shown to be needed by any test.
 - Release 1.2. Route trial 14 (`e489041`), the first closing run with the
   slew patch and an ECO that moves no register, passed 27 sign-off checks
   and failed the clock check on one leaf's clock slew (65.66 ps at TT). The
