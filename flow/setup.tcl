@@ -108,17 +108,17 @@ proc cell_counts {} {
 # macros only M6 runs east to west, and it held most of the overflow of placement 12's global
 # route (1,836 of 4,820). With 25% on every layer and the denser M6 and M7 straps of e025137,
 # global placement diverged (GPL-0324).
-# From the global-route stage on (stage "route") M2 keeps 45% and M3 35%. Route trial 15's
-# detailed route met 48,556 violations after its first pass, most of them shorts and end-of-line
-# faults on M2 and M3 at the cells' pins, with M2 53% used by its global route, and it still held
-# 1 violation after 48 rounds. The placer does not read these margins, so the placement stays
-# as it was.
+# From the global-route stage on (stage "route") M2 keeps 40%. Route trial 15's detailed route met
+# 48,556 violations after its first pass, most of them shorts and end-of-line faults at the cells'
+# pins on M2 and M3, with M2 53% used by its global route, and it still held 1 violation after
+# 48 rounds. With 45% on M2 and 35% on M3 the global route of the same tree overflowed on M4 to
+# M7 (97 after 30 rounds); 40% on M2 alone routed with none. The placer does not read these
+# margins, so the placement stays as it was.
 proc set_routing_resources {{stage place}} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   if {$stage eq "route"} {
-    set_global_routing_layer_adjustment M2 0.45
-    set_global_routing_layer_adjustment M3 0.35
-    set_global_routing_layer_adjustment M4 0.25
+    set_global_routing_layer_adjustment M2 0.40
+    set_global_routing_layer_adjustment M3-M4 0.25
   } elseif {$stage eq "place"} {
     set_global_routing_layer_adjustment M2-M4 0.25
   } else {
