@@ -173,16 +173,23 @@ $(FLOW_DIR)/eco_setup.odb: $(STAMP_DIR)/eco_setup
 # left -3.35 ps
 ECO_HOLD_MARGIN ?= 16
 
-$(STAMP_DIR)/eco_hold: $(ECO_FILES) $(FLOW_DIR)/eco_setup.odb FORCE
+$(STAMP_DIR)/eco_hold: $(ECO_FILES) flow/drc_repair.tcl $(FLOW_DIR)/eco_setup.odb FORCE
 	+@$(call stamp,THREADS ALLOW_DRC ECO_REROUTE ECO_HOLD_MARGIN)
 
+# a whole-block route that leaves violations writes eco_drc.odb, and the repair stage routes the
+# nets round each violation again (flow/drc_repair.tcl)
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco_hold
 	( ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_REROUTE=$(ECO_REROUTE) $(call openroad,flow/eco.tcl,eco_hold) ) || { \
-	  test "$(ECO_REROUTE)" = 0 || exit 1; \
-	  echo "the hold round's incremental route failed ($(LOG_DIR)/eco_hold.log); the round runs again with the whole-block route"; \
-	  ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_REROUTE=1 $(call openroad,flow/eco.tcl,eco_hold_reroute); }
+	  if test "$(ECO_REROUTE)" = 0; then \
+	    echo "the hold round's incremental route failed ($(LOG_DIR)/eco_hold.log); the round runs again with the whole-block route"; \
+	    ( ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	      ECO_REROUTE=1 $(call openroad,flow/eco.tcl,eco_hold_reroute) ) && exit 0; \
+	  fi; \
+	  test -s $(FLOW_DIR)/eco_drc.odb || exit 1; \
+	  echo "the hold round's whole-block route left violations; the repair stage routes their nets again"; \
+	  REPAIR_IN=$(FLOW_DIR)/eco_drc.odb REPAIR_DRC=$(FLOW_DIR)/reports/eco_hold_drc.rpt REPAIR_OUT=$@ \
+	    REPAIR_SPEF_OUT=$(FLOW_DIR)/eco_hold.spef CORNERS=fast $(call openroad,flow/drc_repair.tcl,drc_repair); }
 
 # nets that the hold round's route left over the slew limit at SS (or near it, behind a driver that
 # can't change flavour), split behind buffers, with only the new nets routed

@@ -1,0 +1,214 @@
+# last routing violations of a routed database
+# the whole-block route of the repaired RTL can end with a few violations that its last rounds no
+# longer move (route trial 15: 3 from round 28 to 41, 1 after 48). Each round here takes the wires
+# off the nets named by a violation and off every net with a pin within the halo round it, and
+# routes those nets again with the rest kept. The halo grows from round to round. From the third
+# round the cells at each violation also get two sites of padding and are legalized with every
+# other cell locked, since a pin next to a supply via can have no clean access where it stands.
+source flow/setup.tcl
+set input $::env(REPAIR_IN)
+set violations_in $::env(REPAIR_DRC)
+set output $::env(REPAIR_OUT)
+load_design $input
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $flow_dir/reports
+set_routing_resources route
+
+proc read_violations {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set violations {}
+  set type ""
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^(net|inst):(.+)$} $source -> kind name]} {
+          lappend nets $kind:$name
+        }
+      }
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+        $line -> x1 y1 x2 y2 layer]} {
+      lappend violations [list $type $layer $x1 $y1 $x2 $y2 $nets]
+    } elseif {[string trim $line] ne ""} {
+      error "unparsed line in $path: $line"
+    }
+  }
+  return $violations
+}
+
+proc count_violations {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set file [open $path]
+  set count [regexp -all {violation type} [read $file]]
+  close $file
+  return $count
+}
+
+set violations [read_violations $violations_in]
+utl::report "[llength $violations] violations in $violations_in"
+if {[llength $violations] == 0} {
+  error "no violations to repair in $violations_in"
+}
+if {[llength $violations] > 200} {
+  error "[llength $violations] violations are more than a repair of the last ones should take"
+}
+
+set halos {0.5 1.0 2.0 4.0}
+set round 0
+set drc $reports/drc_repair.rpt
+foreach halo $halos {
+  incr round
+  set boxes {}
+  set touched [dict create]
+  foreach violation $violations {
+    lassign $violation type layer x1 y1 x2 y2 nets
+    utl::report "round $round: $type on $layer at ($x1, $y1) - ($x2, $y2), nets $nets"
+    lappend boxes [list [expr {round(($x1 - $halo) * $dbu)}] [expr {round(($y1 - $halo) * $dbu)}] \
+      [expr {round(($x2 + $halo) * $dbu)}] [expr {round(($y2 + $halo) * $dbu)}]]
+    foreach source $nets {
+      regexp {^(net|inst):(.+)$} $source -> kind name
+      if {$kind eq "inst"} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+          }
+        }
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched $name $net
+      }
+    }
+  }
+
+  # nets of the cells in each halo
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area ax1 ay1 ax2 ay2
+      if {[$box xMax] < $ax1 || [$box xMin] > $ax2 || [$box yMax] < $ay1 || [$box yMin] > $ay2} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+
+  # cells at each violation move aside
+  if {$round >= 3} {
+    set margin [expr {round(0.3 * $dbu)}]
+    set movers {}
+    foreach violation $violations {
+      lassign $violation type layer x1 y1 x2 y2
+      set vx1 [expr {round($x1 * $dbu) - $margin}]
+      set vy1 [expr {round($y1 * $dbu) - $margin}]
+      set vx2 [expr {round($x2 * $dbu) + $margin}]
+      set vy2 [expr {round($y2 * $dbu) + $margin}]
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        if {[$box xMax] < $vx1 || [$box xMin] > $vx2 || [$box yMax] < $vy1 || [$box yMin] > $vy2} continue
+        lappend movers $inst
+      }
+    }
+    set movers [lsort -unique $movers]
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $movers} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set places [dict create]
+    foreach inst $movers {
+      dict set places [$inst getName] [$inst getLocation]
+      set_placement_padding -instances [$inst getName] -left 2 -right 2
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -allow_congestion
+    set moved 0
+    foreach inst $movers {
+      set_placement_padding -instances [$inst getName] -left 0 -right 0
+      if {[dict get $places [$inst getName]] eq [$inst getLocation]} continue
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    utl::report "round $round: $moved of [llength $movers] cells at the violations moved"
+  }
+
+  set clocks 0
+  dict for {name net} $touched {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clocks
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::report "round $round: halo $halo um, [dict size $touched] nets routed again, $clocks of them clock nets"
+
+  file delete $drc
+  detailed_route -output_drc $drc -droute_end_iter 16 -verbose 1
+  set left [count_violations $drc]
+  utl::report "round $round: $left violations after the route"
+  if {$left == 0} break
+  set violations [read_violations $drc]
+}
+
+# every routed net has wires
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "$unrouted nets without wires after the repair"
+}
+if {$left} {
+  write_db [file rootname $output]_drc.odb
+  error "$left routing violations remain after $round rounds"
+}
+check_placement -verbose
+write_db $output
+
+# extracted wires for the next stage
+if {[info exists ::env(REPAIR_SPEF_OUT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(REPAIR_SPEF_OUT)
+  read_spef -corner [lindex $corners 0] $::env(REPAIR_SPEF_OUT)
+  load_constraints constraints/leaf_lb_func.sdc
+  release_scan_enable
+  utl::redirectFileBegin $reports/drc_repair_timing.txt
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -min
+  utl::redirectFileEnd
+}

@@ -38,7 +38,12 @@ empty build folder), placed at 60% and routed globally with no overflow and
 after 48 of its 64 rounds when this session ended (65% utilization after the
 clock tree, against the frozen RTL's 58%), so **the current RTL has no
 signed-off layout and no hand-off views**. Its run record gives the figures
-by stage.
+by stage. Route trial 16 (`69e9f5b`, wider M2 and M3 margins from the global
+route on) overflowed in global route, and scratch routes of its tree chose
+the 40% M2 margin of `eaa3970`, which took only 4% off the detailed route's
+first pass (46,544 violations). Route trial 17, the closing run of `eaa3970`,
+was at 291 violations after 14 of its 24 route rounds when this session
+ended, and has reached neither the ECO nor sign-off.
 
 The flow changed before that as well, without touching the RTL, the outline
 or the locked limits: both SDCs hold the clock slew to 60 ps at every pin and
@@ -114,7 +119,13 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 
 Open:
 
-- A signed-off layout of the current RTL. Route trial 15 (`d6befa1`) did
+- A signed-off layout of the current RTL. Route trials 16 and 17 (run
+  records) did not reach sign-off. From `flow/drc_repair.tcl`, a
+  whole-block route in the ECO's hold round that leaves violations hands
+  them to a repair stage that routes the nets round each violation again and
+  moves the cells at it. That stage has been seen to fail on a malformed
+  violation report and on a report of 5,040 violations, and has not yet run
+  on a routed database. Route trial 15 (`d6befa1`) did
   not finish its detailed route in this session: 1 violation on M3 after
   48 of 64 rounds (100 after 17, 3 after 33). After the clock tree it stood at 65%
   utilization against the frozen RTL's 58%, with 18% more wire; its dense
