@@ -138,58 +138,68 @@ $(FLOW_DIR)/grt.odb: $(STAMP_DIR)/grt
 
 route: $(FLOW_DIR)/route.odb
 
-$(STAMP_DIR)/route: flow/route.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/grt.odb FORCE
-	+@$(call stamp,THREADS CORNERS DROUTE_ITERATIONS ALLOW_DRC ECO_REROUTE)
+$(STAMP_DIR)/route: flow/route.tcl flow/drc_repair.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/grt.odb FORCE
+	+@$(call stamp,THREADS CORNERS DROUTE_ITERATIONS ALLOW_DRC)
 
-# the route stage reads ECO_REROUTE: where the hold round routes the whole block again, this
-# route only gives the setup round its wires (flow/route.tcl)
+# repair of the last routing violations
+# a route that leaves violations writes its database as NAME_drc.odb, and the repair stage routes
+# the nets round each violation again (flow/drc_repair.tcl); $(1) is the database to write, $(2)
+# the route's violation report, $(3) the SPEF to write and $(4) the corner
+define drc_repair
+test -s $(basename $(1))_drc.odb || exit 1; \
+echo "violations left in $(basename $(1))_drc.odb; the repair stage routes their nets again"; \
+REPAIR_IN=$(basename $(1))_drc.odb REPAIR_DRC=$(2) REPAIR_OUT=$(1) REPAIR_SPEF_OUT=$(3) CORNERS=$(4) \
+  $(call openroad,flow/drc_repair.tcl,$(notdir $(basename $(1)))_repair)
+endef
+
 $(FLOW_DIR)/route.odb: $(STAMP_DIR)/route
-	ECO_REROUTE=$(ECO_REROUTE) $(call openroad,flow/route.tcl,route)
+	rm -f $(FLOW_DIR)/route_drc.odb
+	( $(call openroad,flow/route.tcl,route) ) || { \
+	  $(call drc_repair,$@,$(FLOW_DIR)/reports/route_drc.rpt,$(FLOW_DIR)/route.spef,slow); }
 
 # timing ECO on the routed database: setup at the slow corner alone, then hold at the fast one
 eco: $(FLOW_DIR)/hold_patch.odb
 
-ECO_FILES := flow/eco.tcl flow/port_clocks.tcl flow/clock_repair.tcl flow/slew_split.tcl flow/setup.tcl constraints/leaf_lb_func.sdc
-# 1: the hold round routes the whole block again. With 0 it routes only the nets that the ECO
-# changed and falls back to the whole-block route if that route stops or leaves violations or
-# unrouted nets (see flow/eco.tcl). Route trial 13's incremental route of 11,414 nets crashed
-# after 12,760 checkConnectivity breaks, as route trial 6's had, and cost 18 minutes before the
-# fallback.
-ECO_REROUTE ?= 1
+ECO_FILES := flow/eco.tcl flow/drc_repair.tcl flow/port_clocks.tcl flow/clock_repair.tcl flow/slew_split.tcl flow/setup.tcl \
+  constraints/leaf_lb_func.sdc
 
-# the setup round leaves its nets unrouted, and the hold round routes them with its own; a setup
-# round that routes takes the whole block
-ECO_SETUP_ROUTE ?= 0
+# each round routes only the nets that it changed, with every other wire kept. Where that route
+# stops, the round runs again from its input with the whole-block route, and a route that leaves
+# violations hands them to the repair stage. A session that stops after its last report has
+# finished (eco_KIND.done). $(1) is setup or hold, $(2) the input database and its SPEF $(3),
+# $(4) the database to write and $(5) the corner.
+define eco_round
+rm -f $(basename $(4))_drc.odb $(FLOW_DIR)/eco_$(1).done
+( ECO=$(1) CORNERS=$(5) ECO_IN=$(2) ECO_SPEF=$(3) ECO_OUT=$(4) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_REROUTE=0 $(call openroad,flow/eco.tcl,eco_$(1)) ) || test -e $(FLOW_DIR)/eco_$(1).done || { \
+  if test ! -s $(basename $(4))_drc.odb; then \
+    echo "the $(1) round's incremental route stopped ($(LOG_DIR)/eco_$(1).log); the round runs again with the whole-block route"; \
+    ( ECO=$(1) CORNERS=$(5) ECO_IN=$(2) ECO_SPEF=$(3) ECO_OUT=$(4) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+      ECO_REROUTE=1 $(call openroad,flow/eco.tcl,eco_$(1)_reroute) ) || test -e $(FLOW_DIR)/eco_$(1).done && exit 0; \
+  fi; \
+  $(call drc_repair,$(4),$(FLOW_DIR)/reports/eco_$(1)_drc.rpt,$(FLOW_DIR)/eco_$(1).spef,$(5)); }
+endef
 
-$(STAMP_DIR)/eco_setup: $(ECO_FILES) $(FLOW_DIR)/route.odb FORCE
-	+@$(call stamp,THREADS ALLOW_DRC ECO_SETUP_ROUTE)
+# the SPEF of each database is written with it
+$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb ;
+$(FLOW_DIR)/eco_setup.spef: $(FLOW_DIR)/eco_setup.odb ;
+$(FLOW_DIR)/eco_hold.spef: $(FLOW_DIR)/eco.odb ;
+
+$(STAMP_DIR)/eco_setup: $(ECO_FILES) $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef FORCE
+	+@$(call stamp,THREADS ALLOW_DRC)
 
 $(FLOW_DIR)/eco_setup.odb: $(STAMP_DIR)/eco_setup
-	ECO=setup CORNERS=slow ECO_ROUTE=$(ECO_SETUP_ROUTE) ECO_REROUTE=1 ECO_IN=$(FLOW_DIR)/route.odb ECO_OUT=$@ \
-	  $(call openroad,flow/eco.tcl,eco_setup)
+	$(call eco_round,setup,$(FLOW_DIR)/route.odb,$(FLOW_DIR)/route.spef,$@,slow)
 
-# the hold round's margin covers what a whole-block route after it changes, for the fallback: route
-# trial 7's route moved the clocks of two gated age rows 15.3 ps apart at FF, and a margin of 10 ps
-# left -3.35 ps
-ECO_HOLD_MARGIN ?= 16
+# the hold round buffers every path under the margin at FF on the extracted wires. The hold patch
+# after the threshold-voltage stages takes the endpoints still under 3 ps.
+ECO_HOLD_MARGIN ?= 8
 
-$(STAMP_DIR)/eco_hold: $(ECO_FILES) flow/drc_repair.tcl $(FLOW_DIR)/eco_setup.odb FORCE
-	+@$(call stamp,THREADS ALLOW_DRC ECO_REROUTE ECO_HOLD_MARGIN)
+$(STAMP_DIR)/eco_hold: $(ECO_FILES) $(FLOW_DIR)/eco_setup.odb $(FLOW_DIR)/eco_setup.spef FORCE
+	+@$(call stamp,THREADS ALLOW_DRC ECO_HOLD_MARGIN)
 
-# a whole-block route that leaves violations writes eco_drc.odb, and the repair stage routes the
-# nets round each violation again (flow/drc_repair.tcl)
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco_hold
-	( ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_REROUTE=$(ECO_REROUTE) $(call openroad,flow/eco.tcl,eco_hold) ) || { \
-	  if test "$(ECO_REROUTE)" = 0; then \
-	    echo "the hold round's incremental route failed ($(LOG_DIR)/eco_hold.log); the round runs again with the whole-block route"; \
-	    ( ECO=hold CORNERS=fast ECO_IN=$(FLOW_DIR)/eco_setup.odb ECO_OUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	      ECO_REROUTE=1 $(call openroad,flow/eco.tcl,eco_hold_reroute) ) && exit 0; \
-	  fi; \
-	  test -s $(FLOW_DIR)/eco_drc.odb || exit 1; \
-	  echo "the hold round's whole-block route left violations; the repair stage routes their nets again"; \
-	  REPAIR_IN=$(FLOW_DIR)/eco_drc.odb REPAIR_DRC=$(FLOW_DIR)/reports/eco_hold_drc.rpt REPAIR_OUT=$@ \
-	    REPAIR_SPEF_OUT=$(FLOW_DIR)/eco_hold.spef CORNERS=fast $(call openroad,flow/drc_repair.tcl,drc_repair); }
+	$(call eco_round,hold,$(FLOW_DIR)/eco_setup.odb,$(FLOW_DIR)/eco_setup.spef,$@,fast)
 
 # nets that the hold round's route left over the slew limit at SS (or near it, behind a driver that
 # can't change flavour), split behind buffers, with only the new nets routed
@@ -316,7 +326,7 @@ overview: $(FINAL_DIR)/$(DESIGN).odb scripts/overview_image.py
 	  --lef $(filter %fakeregfile_128x64.lef %fakeregfile_64x64.lef,$(KIT_LEFS)) --png $(OVERVIEW_PNG)
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/pdn $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/logs \
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.done $(FLOW_DIR)/pdn $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/logs \
 	  $(FLOW_DIR)/reports $(FLOW_DIR)/final $(STAMP_DIR)
 
 # tests and sign-off

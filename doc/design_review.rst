@@ -1129,7 +1129,9 @@ Review of the ECO's incremental hold route
 From ``776b70a`` the ECO's hold round routes only the nets that the ECO
 changed and keeps every other wire, and the make file runs the round again
 with the whole-block route when that route stops, leaves violations or leaves
-a net without wires. The change was reviewed from ``flow/eco.tcl``, the make
+a net without wires. From the commit that follows route trial 17 both rounds
+route this way, violations go to the repair stage, and the whole-block route
+follows only a route that stops. The change was reviewed from ``flow/eco.tcl``, the make
 file's ECO rules, the two patch stages and the records of route trials 6, 11
 and 12, by a review with no part in writing it, before any run of the change.
 The review ran no tool. Rows I1 to I6 were fixed in ``fe0878a``, before the
@@ -1165,11 +1167,13 @@ closing run.
      - On DRT-1231 the retry took the wires off every net of the cell, clock
        nets included, which moves clock arrivals after the hold repair.
      - medium
-     - An incremental route stops on a cell with a clock pin (the make file
-       then routes the whole block), and strips signal nets only otherwise.
-       The router can still rewire pin access beside new cells on a kept
-       clock net, which is not compared here. The port-register patch and
-       the hold patch time the clocks after this round.
+     - An incremental route stopped on a cell with a clock pin, and the
+       make file then routed the whole block. From the commit that follows
+       route trial 17 that cell's clock net loses its wire too and is named
+       in the log, since the whole-block route takes hours on the repaired
+       RTL. The router can also rewire pin access beside new cells on a
+       kept clock net, which is not compared here. The port-register patch
+       and the hold patch time the clocks after the ECO.
      - hold patch arrival checks and sign-off's clock check of the closing
        run
    * - I4
@@ -1182,7 +1186,10 @@ closing run.
      - With ``ECO_SETUP_ROUTE=1`` the setup round would route incrementally
        without a fallback, the case that crashed in route trial 6.
      - low
-     - The setup round always takes the whole-block route when it routes.
+     - The setup round took the whole-block route whenever it routed. From
+       the commit that follows route trial 17 it routes incrementally, with
+       the make file's fallback, since the crash of route trial 6 had
+       another cause (row I9).
      - reading
    * - I6
      - The round's violation report and its ``_drc`` database from an
@@ -1205,23 +1212,33 @@ closing run.
        moved two gated rows' clocks 15.3 ps apart (route trial 7). An
        incremental route moves the clocks far less.
      - low
-     - Not changed, because the fallback uses the same margin. A smaller
-       margin for the incremental route can be derived from the closing
-       run's hold figures.
-     - closing run record
+     - From the commit that follows route trial 17 the incremental route
+       is the rule and the margin is 8 ps, the clock's hold uncertainty.
+       Route trial 13's round at 16 ps inserted 5,849 buffers. The hold
+       patch after the threshold-voltage stages takes what is left under
+       3 ps, and a whole-block fallback with this margin may leave more.
+       A clock net rewired after a DRT-1231 stop (row I3) is not covered by
+       the margin. Not yet run on this design.
+     - route trial 18 record
    * - I9
      - If the incremental global route does not count the kept wires, the
        route of some 12,000 changed nets may meet crowding that it did not
        plan for, and a late failure plus the two-hour fallback would not fit
        in one session.
      - medium
-     - Not changed. The attempt is bounded by 20 routing iterations.
-       In route trial 13 the incremental detailed route of 11,414 nets
+     - In route trial 13 the incremental detailed route of 11,414 nets
        crashed after 12,760 checkConnectivity breaks, as route trial 6's
-       had, and the fallback's whole-block route ended clean in 44 minutes.
-       From ``3e94493`` the whole-block route is the default again. The
-       cause is not known. Open.
-     - route trial 13 record
+       had. The cause was the round's own extraction, not the count of
+       nets: ``extract_parasitics`` rewrites the wire of every net in the
+       session that runs it, and the detailed router cannot read those
+       wires back. On the kit's small ``gcd`` block, routed by the stock
+       flow, an incremental route of every fiftieth signal net ended clean
+       on the routed database, and on the same database written after an
+       extraction it found 10 nets broken and crashed (route trial 18
+       record). From the commit that follows route trial 17 the rounds read
+       the SPEF that the previous stage wrote after its database, and both
+       rounds route incrementally. Not yet run on this design.
+     - route trial 18 record
 
 
 Review of the slew patch stage

@@ -9,12 +9,15 @@ source flow/setup.tcl
 set input $::env(REPAIR_IN)
 set violations_in $::env(REPAIR_DRC)
 set output $::env(REPAIR_OUT)
+set stage [file rootname [file tail $output]]
 load_design $input
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $flow_dir/reports
 set_routing_resources route
+file delete $reports/${stage}_repair.rpt $reports/${stage}_repair_timing.txt $reports/${stage}_repair_antennas.rpt \
+  [file rootname $output]_repair_drc.odb
 
 proc read_violations {path} {
   set file [open $path]
@@ -57,13 +60,13 @@ utl::report "[llength $violations] violations in $violations_in"
 if {[llength $violations] == 0} {
   error "no violations to repair in $violations_in"
 }
-if {[llength $violations] > 200} {
+if {[llength $violations] > 400} {
   error "[llength $violations] violations are more than a repair of the last ones should take"
 }
 
 set halos {0.5 1.0 2.0 4.0}
 set round 0
-set drc $reports/drc_repair.rpt
+set drc $reports/${stage}_repair.rpt
 foreach halo $halos {
   incr round
   set boxes {}
@@ -192,11 +195,12 @@ if {$unrouted} {
   error "$unrouted nets without wires after the repair"
 }
 if {$left} {
-  write_db [file rootname $output]_drc.odb
+  write_db [file rootname $output]_repair_drc.odb
   error "$left routing violations remain after $round rounds"
 }
 check_placement -verbose
 write_db $output
+check_antennas -report_file $reports/${stage}_repair_antennas.rpt
 
 # extracted wires for the next stage
 if {[info exists ::env(REPAIR_SPEF_OUT)]} {
@@ -206,7 +210,7 @@ if {[info exists ::env(REPAIR_SPEF_OUT)]} {
   read_spef -corner [lindex $corners 0] $::env(REPAIR_SPEF_OUT)
   load_constraints constraints/leaf_lb_func.sdc
   release_scan_enable
-  utl::redirectFileBegin $reports/drc_repair_timing.txt
+  utl::redirectFileBegin $reports/${stage}_repair_timing.txt
   report_worst_slack -max
   report_worst_slack -min
   report_tns -min

@@ -1,18 +1,14 @@
 # timing ECO on the routed database
 # one round, run once for setup with the slow corner alone (ECO=setup CORNERS=slow) and once for
-# hold with the fast corner alone (ECO=hold CORNERS=fast), each on the extracted wires of the
-# database it reads. Cells that repair leaves alone are locked while the new and resized ones are
-# legalized; the nets whose pins changed or moved lose their wires and are routed again.
-# ECO_ROUTE=0 ends a round there and writes the database with those nets unrouted, for the next
-# round to route: the setup round then costs no detailed route of its own, and the hold round
-# routes both rounds' changes at once. The hold round then reads no wires on the setup round's
-# nets, which makes its data paths look faster than they are.
-# ECO_REROUTE=0 routes only those nets and keeps the wires of the others, though the router may
-# rewire pin access beside new cells, on clock nets too; ECO_REROUTE=1 takes every wire off and routes the whole block again. The make file runs the hold
-# round incrementally first and, if that route stops, leaves violations or leaves a net without
-# wires, runs the round again from its input with the whole-block route. The margin
-# (ECO_HOLD_MARGIN) covers the clock arrivals that a whole-block route moves; a whole-block route
-# that kept the clock nets' wires failed (DRT-0206 after 198,035 violations in the first round).
+# hold with the fast corner alone (ECO=hold CORNERS=fast). Each round times the extracted wires of
+# the database it reads from ECO_SPEF, written by the session that wrote that database. Extraction
+# rewrites every net's wire in the session that runs it, and the detailed router can't read those
+# wires back: an incremental route on such a database breaks the connectivity of untouched nets and
+# crashes (route trials 6 and 13). Cells that repair leaves alone are locked while the new and
+# resized ones are legalized; the nets whose pins changed or moved lose their wires and are routed
+# again with every other wire kept.
+# ECO_REROUTE=1 takes every wire off and routes the whole block again; the make file uses it only
+# where the incremental route stops.
 source flow/setup.tcl
 set kind $::env(ECO)
 set input $::env(ECO_IN)
@@ -29,22 +25,9 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 set_routing_resources route
 
-proc extracted {} {
-  global platform_dir corners flow_dir kind
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $flow_dir/eco_$kind.spef
-  read_spef -corner [lindex $corners 0] $flow_dir/eco_$kind.spef
-}
-# nets that an earlier round left unrouted (ECO_ROUTE=0) have no extracted wires here
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
-    incr unrouted
-  }
-}
-utl::report "$unrouted nets without wires"
-extracted
+file delete $reports/eco_${kind}_timing.txt $reports/eco_${kind}_drc.rpt $flow_dir/eco_$kind.spef \
+  $flow_dir/eco_$kind.done [file rootname $output]_drc.odb
+read_spef -corner [lindex $corners 0] $::env(ECO_SPEF)
 
 # the wires come before the constraints, as in sign-off: the port budgets take their reference
 # register from the mean clock arrival when the SDC is read
@@ -97,27 +80,9 @@ if {$kind eq "setup"} {
   }
 }
 
-# the incremental detailed route of route trial 6's setup round found fresh global routes off the
-# kept wires of nets all over the block (14,568 checkConnectivity breaks) and crashed, while the
-# hold patch's incremental routes of route trials 9 and 11 ended clean; the make file's fallback to
-# the whole-block route covers a stop of this kind.
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
-set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
-if {$route && !$reroute} {
+if {!$reroute} {
   global_route -start_incremental
-  # the nets that an earlier round left without wires are made dirty for the incremental global
-  # route, by taking one pin off and putting it back: the router then routes them at the end of
-  # the round whatever routes it holds for them
-  set dirty 0
-  foreach net [$block getNets] {
-    if {[routed_net $net] && [$net getWire] eq "NULL" && [llength [$net getITerms]]} {
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
-      incr dirty
-    }
-  }
-  utl::report "$dirty nets without wires marked for the incremental global route"
 }
 if {$kind eq "setup"} {
   # slew on the extracted wires first, while every net still has them: the resizer reads no SPEF
@@ -185,7 +150,7 @@ foreach inst [$block getInsts] {
 foreach name $clock_nets {
   dict set touched $name [$block findNet $name]
 }
-if {$route && $reroute} {
+if {$reroute} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       dict set touched [$net getName] $net
@@ -206,11 +171,6 @@ dict for {name net} $touched {
 }
 utl::report "ECO $kind: $changed cells new, resized or moved; $repinned nets with other pins;\
  [dict size $touched] nets to route again, $clock_touched of them clock nets"
-if {!$route} {
-  write_db $output
-  utl::report "ECO $kind: written without routing (ECO_ROUTE=0)"
-  exit
-}
 if {$reroute} {
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/eco_${kind}_congestion.rpt
 } else {
@@ -218,8 +178,9 @@ if {$reroute} {
 }
 # the router can stop on a pin without an access point (DRT-1231), on a net that the round did
 # not touch. The nets of that pin's cell then lose their wires too and the route runs again, at
-# most four times; any other error, or a fifth stop, ends the round. An incremental route keeps
-# the clock nets' wires, so a stop on a cell with a clock pin ends it.
+# most four times; any other error, or a fifth stop, ends the round. A register's clock net is
+# routed again too, since the fallback, a whole-block route, takes hours here. The port-register
+# patch and the hold patch time the clocks after the ECO.
 proc route_round {drc} {
   global block reroute
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
@@ -239,26 +200,24 @@ proc route_round {drc} {
       error "detailed route of the ECO stopped on a pin of $name, which is not in the block"
     }
     set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {!$reroute && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        error "detailed route of the ECO stopped on $name, which has a clock pin"
-      }
-    }
+    set clocks {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr count
+        if {[$net getSigType] eq "CLOCK"} {
+          lappend clocks [$net getName]
+        }
       }
     }
-    utl::report "DRT-1231 on $name: $count of its nets lose their wires; route again ($attempt)"
+    utl::report "DRT-1231 on $name: $count of its nets lose their wires, clock nets: [join $clocks {, }];\
+ route again ($attempt)"
   }
 }
-# the whole-block route gets the route stage's full 64 rounds: route trial 15's route of the
-# repaired RTL still held 3 violations after 33 rounds and 1 after 48
-set route_iterations [expr {$reroute ? 64 : 20}]
-file delete $reports/eco_${kind}_drc.rpt [file rootname $output]_drc.odb
+# a whole-block route stops after 24 rounds, and the repair stage takes what it leaves
+# (flow/drc_repair.tcl)
+set route_iterations [expr {$reroute ? 24 : 20}]
 route_round $reports/eco_${kind}_drc.rpt
 check_placement -verbose
 # every net with two or more pins has wires after the route; in an incremental route a net that
@@ -293,8 +252,11 @@ write_db $output
 
 # the port budgets keep the reference registers chosen before the round. OpenSTA can't replace an
 # input delay that has a reference pin, so the constraints are not read again here, and the next
-# stage reads them afresh on the new wires.
-extracted
+# stage reads them afresh on the new wires. The database is written before extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/eco_$kind.spef
+read_spef -corner [lindex $corners 0] $flow_dir/eco_$kind.spef
 puts "after the $kind round:"
 report_worst_slack $group
 report_tns $group
@@ -305,3 +267,4 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay [expr {$kind eq "setup" ? "max" : "min"}] -group_path_count 10 -format end
 utl::redirectFileEnd
+close [open $flow_dir/eco_$kind.done w]

@@ -126,6 +126,46 @@ global_route -end_incremental {*}$congestion -congestion_report_file $reports/gr
 estimate_parasitics -global_routing
 utl::report "clock nets after the slew repair and the port-register balance"
 report_clock_levels
+
+# timing repair after the balance
+# the balance delays nearly every port-register leaf to the latest one, after the repair above, and
+# the last route moves other wires as well. The scratch route of route trial 16's tree on these
+# margins stood at +14.98 ps after that repair and at -169.50 ps at the stage's end, on a path
+# from a port register to a changed-bit row gate. Repair leaves the clock nets alone.
+if {![info exists ::env(GRT_REPAIR_TIMING)] || $::env(GRT_REPAIR_TIMING)} {
+  puts "before the repair after the balance:"
+  report_worst_slack -max
+  report_worst_slack -min
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_design
+  repair_timing -setup -setup_margin 15 -max_passes 50
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+
+  # only new and resized cells move, so that the balanced leaves stay where they are
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental {*}$congestion -congestion_report_file $reports/grt_congestion_final.rpt
+  estimate_parasitics -global_routing
+  dict for {root times} [port_register_groups core_clk] {
+    utl::report [format "port registers behind %s after the repair: %d, %.1f to %.1f ps" $root \
+      [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
 check_placement -verbose
 write_db $flow_dir/grt.odb
 

@@ -1,8 +1,8 @@
 # port-register leaves, balanced again on the routed wires
 # The tree and global-route stages balance the leaves of the port registers on global routes, and
-# the ECO's whole-block detailed route then rewires the tree: on route trial 10's routed database
+# the detailed route then rewires the tree: on route trial 10's routed database
 # the port registers spread over 42.3 ps at SS, where the global-route stage had left 21.5 ps on
-# its own routes. This stage reads the extracted wires of the ECO's route, at the slow corner in
+# its own routes. This stage reads the extracted wires of the ECO's last round, at the slow corner in
 # func, and moves each leaf toward one centre by the threshold-voltage flavour of its driver and
 # of the buffer ahead of it. A flavour swap keeps the cell's footprint and pins, so no wire
 # changes and the extracted wires still hold. Where that leaves too wide a spread, whole delay

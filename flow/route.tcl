@@ -4,22 +4,19 @@ set ::clock_tree_built 1
 set reports $flow_dir/reports
 
 # detailed route
-# where the hold round of the ECO routes the whole block again (ECO_REROUTE=1, the make file's
-# default), this route serves only the setup round's extracted wires, and the hold round's route
-# is the one that must be clean (flow/eco.tcl). The route then stops after 24 search-and-repair
-# rounds, and violations left are reported and written to route_drc.odb, and the stage goes on.
-# Route trial 15 came down from 48,556 violations to 100 in its first 17 rounds, and its last
-# ones took more than 30 rounds. With ECO_REROUTE=0 the hold round routes only the nets that it
-# changed, so this route must be clean: it runs 64 rounds, and the stage fails on any violation
-# left unless a trial sets ALLOW_DRC=1. DROUTE_ITERATIONS bounds the rounds in either case. The
-# router writes its violations every fourth round (route_drc.rpt-N), so that where the last ones
-# lie can be read while it runs.
+# the route stops after DROUTE_ITERATIONS search-and-repair rounds (24 unless set). Route trial 15
+# came down from 48,556 violations to 100 in its first 17 rounds, and its last ones took more than
+# 30 rounds, so violations left are written to route_drc.odb and the stage fails, and the make
+# file hands them to the repair stage (flow/drc_repair.tcl), which routes the nets round each one
+# again. ALLOW_DRC=1 lets a trial go on over them. The router writes its violations every fourth
+# round (route_drc.rpt-N), so that where the last ones lie can be read while it runs.
 set_routing_resources route
-set reroute [expr {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE)}]
-set iterations [expr {$reroute ? 24 : 64}]
+set iterations 24
 if {[info exists ::env(DROUTE_ITERATIONS)]} {
   set iterations $::env(DROUTE_ITERATIONS)
 }
+file delete $reports/route_drc.rpt $flow_dir/route_drc.odb $flow_dir/route.spef $reports/route_timing.txt \
+  $reports/route_area.txt $reports/route_antennas.rpt
 detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter $iterations -drc_report_iter_step 4 -verbose 1
 set violations 0
@@ -31,9 +28,7 @@ if {[file exists $reports/route_drc.rpt]} {
 utl::report "detailed route: $violations violations after $iterations rounds at most"
 if {$violations} {
   write_db $flow_dir/route_drc.odb
-  if {$reroute} {
-    puts "note: $violations routing violations remain; the hold round of the ECO routes the whole block again"
-  } elseif {[info exists ::env(ALLOW_DRC)] && $::env(ALLOW_DRC)} {
+  if {[info exists ::env(ALLOW_DRC)] && $::env(ALLOW_DRC)} {
     puts "warning: $violations routing violations remain; the trial goes on"
   } else {
     error "$violations routing violations remain"

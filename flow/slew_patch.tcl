@@ -1,5 +1,5 @@
 # slow nets of the routed block, split behind buffers before the port-register patch
-# The hold round's whole-block route lays every net again after the setup round's split. Nets over
+# The ECO's routes lay the nets of its changes again after the setup round's split. Nets over
 # the limit, and nets near it whose driver the threshold-voltage stage can't swap, are split here,
 # ahead of the stages that time the clock and hold on the new wires. Clock nets that this route
 # rewires are reported, not judged.

@@ -120,10 +120,10 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 Open:
 
 - A signed-off layout of the current RTL. Route trials 16 and 17 (run
-  records) did not reach sign-off. From `flow/drc_repair.tcl`, a
-  whole-block route in the ECO's hold round that leaves violations hands
-  them to a repair stage that routes the nets round each violation again and
-  moves the cells at it. That stage has been seen to fail on a malformed
+  records) did not reach sign-off. The detailed route stops after 20
+  rounds, and a route that leaves violations hands them to a repair stage
+  (`flow/drc_repair.tcl`) that routes the nets round each violation again
+  and moves the cells at it. That stage has been seen to fail on a malformed
   violation report and on a report of 5,040 violations, and has not yet run
   on a routed database. Route trial 15 (`d6befa1`) did
   not finish its detailed route in this session: 1 violation on M3 after
@@ -161,10 +161,11 @@ Open:
 - The port-register patch's whole-step round routes clock nets again and
   keeps the slew guard of review row E6, which has not yet run on a routed
   round.
-- The ECO's hold round routes the whole block (45 minutes in route trial
-  14): its incremental route crashed in route trial 13 after 12,760
-  checkConnectivity breaks, as route trial 6's had (review row I9, cause not
-  known).
+- Both ECO rounds now route only the nets that they changed. The
+  incremental route of route trials 6 and 13 crashed because each round
+  extracted its wires in its own session, which rewrites every net's wire
+  (review row I9); the rounds now read the SPEF of the stage before. The
+  change has not yet run on this design.
 - Port-register spread and clock slew stay listed in `signoff/pending`
   until a final database meets them. The global-route stage still delays
   nearly every leaf to the latest one (48 of 50), which raises the port
@@ -233,7 +234,7 @@ is the project's sign-off. The ASAP7 platform is read where it is installed
 |---|---|
 | `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants beside the flow through placement (without timing weights, timing repair or the congestion estimate), the bump map against the committed one, the early sign-off of constraints and taps, and the floorplan check with its self-test (on a clean clone with an empty HOME, four threads: 11.5 minutes for `71a7009` beside the closing run of `fe0878a` in its placement stages on 12 threads, 13.5 minutes for `c7f35cc` beside route trial 10's first stages on 12 threads, 12.2 minutes for commit `ccf88f9` with the machine otherwise idle, 14.2 minutes for `84fb965` beside route trial 9's ECO hold round on 12 threads, and 17.9 minutes for `43c3dee` beside route trial 9's first stages on 12 threads and a detailed route on 8; 21.9 minutes for `04f096b`, before the congestion estimate left CI) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement (with the scan chains stitched again from it), placement repair |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree (root buffer at the `clk` pin, clock nets mended to 40 ps at SS and the port registers' leaves balanced, both on global routes), global route with repair and the same clock steps on its last route, detailed route, the timing ECO (setup at SS, then hold at FF, one corner a session; the hold round routes the whole block once for both), the slew patch (nets that the ECO's route left over the 320 ps slew limit at SS split behind buffers, with only the new nets routed), the port-register patch (the leaves balanced again on the ECO's extracted wires by the flavour of each leaf's driver and of the buffer ahead of it, with no new wires, and by whole delay buffers with only their nets routed where more than 25 ps remain), the threshold-voltage stages for the last setup and slew misses (LVT to SLVT) and hold misses (LVT to RVT) without new wires, the hold patch (buffers ahead of the last hold endpoints under 3 ps at FF in either mode, with only their nets routed; its check fails on any hold miss in func or shift, a setup or electrical miss, or a clock net whose wire changed), fill and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the clock tree (root buffer at the `clk` pin, clock nets mended to 40 ps at SS and the port registers' leaves balanced, both on global routes), global route with repair, the same clock steps on its last route and repair again after them, detailed route with the repair of its last violations, the timing ECO (setup at SS, then hold at FF, one corner a session, each routing only the nets that it changed, with the whole-block route as fallback), the slew patch (nets that the ECO's route left over the 320 ps slew limit at SS split behind buffers, with only the new nets routed), the port-register patch (the leaves balanced again on the ECO's extracted wires by the flavour of each leaf's driver and of the buffer ahead of it, with no new wires, and by whole delay buffers with only their nets routed where more than 25 ps remain), the threshold-voltage stages for the last setup and slew misses (LVT to SLVT) and hold misses (LVT to RVT) without new wires, the hold patch (buffers ahead of the last hold endpoints under 3 ps at FF in either mode, with only their nets routed; its check fails on any hold miss in func or shift, a setup or electrical miss, or a clock net whose wire changed), fill and GDS |
 | `make signoff` | every stage to GDS, the whole sign-off run, the own checks and the hand-off views with their checks, which run whatever sign-off's verdict (`SIGNOFF_ARGS=--record` records the figures); route trial 14 took 3 h 52 min on 12 threads from an empty folder to the sign-off verdict |
 | `make views`, `make views-check` | the hand-off views from the final database into `build/flow/views` (GDS, LEF, Liberty late and early views and SPEF at SS, TT and FF, netlists, standalone SDCs, pin order, grid report) and their checks; `make views-check-selftest` shows each check failing on a bad input |
 | `make overview` | the layout picture at the top of this page, from the final database (give it the run's `THREADS`, or the stamps ask for the early stages again) |
