@@ -138,24 +138,33 @@ $(FLOW_DIR)/grt.odb: $(STAMP_DIR)/grt
 
 route: $(FLOW_DIR)/route.odb
 
-$(STAMP_DIR)/route: flow/route.tcl flow/drc_repair.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/grt.odb FORCE
-	+@$(call stamp,THREADS CORNERS DROUTE_ITERATIONS ALLOW_DRC)
+$(STAMP_DIR)/route: flow/route.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/grt.odb FORCE
+	+@$(call stamp,THREADS CORNERS DROUTE_ITERATIONS)
+
+$(FLOW_DIR)/route_dr.odb: $(STAMP_DIR)/route
+	$(call openroad,flow/route.tcl,route)
 
 # repair of the last routing violations
-# a route that leaves violations writes its database as NAME_drc.odb, and the repair stage routes
-# the nets round each violation again (flow/drc_repair.tcl); $(1) is the database to write, $(2)
-# the route's violation report, $(3) the SPEF to write and $(4) the corner
+# the repair stage routes the nets round each violation again (flow/drc_repair.tcl); $(1) is the
+# routed database, $(2) its violation report, $(3) the database to write, $(4) its SPEF and $(5)
+# the corner
 define drc_repair
-test -s $(basename $(1))_drc.odb || exit 1; \
-echo "violations left in $(basename $(1))_drc.odb; the repair stage routes their nets again"; \
-REPAIR_IN=$(basename $(1))_drc.odb REPAIR_DRC=$(2) REPAIR_OUT=$(1) REPAIR_SPEF_OUT=$(3) CORNERS=$(4) \
-  $(call openroad,flow/drc_repair.tcl,$(notdir $(basename $(1)))_repair)
+echo "violations left in $(1); the repair stage routes their nets again"; \
+REPAIR_IN=$(1) REPAIR_DRC=$(2) REPAIR_OUT=$(3) REPAIR_SPEF_OUT=$(4) CORNERS=$(5) \
+  $(call openroad,flow/drc_repair.tcl,$(notdir $(basename $(3)))_repair)
 endef
 
-$(FLOW_DIR)/route.odb: $(STAMP_DIR)/route
-	rm -f $(FLOW_DIR)/route_drc.odb
-	( $(call openroad,flow/route.tcl,route) ) || { \
-	  $(call drc_repair,$@,$(FLOW_DIR)/reports/route_drc.rpt,$(FLOW_DIR)/route.spef,slow); }
+# the detailed route's violations, repaired in a stage of its own so that a change to the repair
+# does not route the block again
+$(STAMP_DIR)/route_repair: flow/drc_repair.tcl flow/setup.tcl constraints/leaf_lb_func.sdc $(FLOW_DIR)/route_dr.odb FORCE
+	+@$(call stamp,THREADS)
+
+$(FLOW_DIR)/route.odb: $(STAMP_DIR)/route_repair
+	if grep -q 'violation type' $(FLOW_DIR)/reports/route_drc.rpt 2>/dev/null; then \
+	  $(call drc_repair,$(FLOW_DIR)/route_dr.odb,$(FLOW_DIR)/reports/route_drc.rpt,$@,$(FLOW_DIR)/route.spef,slow); \
+	else \
+	  cp $(FLOW_DIR)/route_dr.spef $(FLOW_DIR)/route.spef && cp $(FLOW_DIR)/route_dr.odb $@; \
+	fi
 
 # timing ECO on the routed database: setup at the slow corner alone, then hold at the fast one
 eco: $(FLOW_DIR)/hold_patch.odb
@@ -177,7 +186,8 @@ rm -f $(basename $(4))_drc.odb $(FLOW_DIR)/eco_$(1).done
     ( ECO=$(1) CORNERS=$(5) ECO_IN=$(2) ECO_SPEF=$(3) ECO_OUT=$(4) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
       ECO_REROUTE=1 $(call openroad,flow/eco.tcl,eco_$(1)_reroute) ) || test -e $(FLOW_DIR)/eco_$(1).done && exit 0; \
   fi; \
-  $(call drc_repair,$(4),$(FLOW_DIR)/reports/eco_$(1)_drc.rpt,$(FLOW_DIR)/eco_$(1).spef,$(5)); }
+  test -s $(basename $(4))_drc.odb || exit 1; \
+  $(call drc_repair,$(basename $(4))_drc.odb,$(FLOW_DIR)/reports/eco_$(1)_drc.rpt,$(4),$(FLOW_DIR)/eco_$(1).spef,$(5)); }
 endef
 
 # the SPEF of each database is written with it

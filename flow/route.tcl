@@ -6,17 +6,17 @@ set reports $flow_dir/reports
 # detailed route
 # the route stops after DROUTE_ITERATIONS search-and-repair rounds (24 unless set). Route trial 15
 # came down from 48,556 violations to 100 in its first 17 rounds, and its last ones took more than
-# 30 rounds, so violations left are written to route_drc.odb and the stage fails, and the make
-# file hands them to the repair stage (flow/drc_repair.tcl), which routes the nets round each one
-# again. ALLOW_DRC=1 lets a trial go on over them. The router writes its violations every fourth
-# round (route_drc.rpt-N), so that where the last ones lie can be read while it runs.
+# 30 rounds, so the stage writes route_dr.odb whatever is left, and the next stage hands any
+# violations to the repair stage (flow/drc_repair.tcl), which routes the nets round each one
+# again. The router writes its violations every fourth round (route_drc.rpt-N), so that where the
+# last ones lie can be read while it runs.
 set_routing_resources route
 set iterations 24
 if {[info exists ::env(DROUTE_ITERATIONS)]} {
   set iterations $::env(DROUTE_ITERATIONS)
 }
-file delete $reports/route_drc.rpt $flow_dir/route_drc.odb $flow_dir/route.spef $reports/route_timing.txt \
-  $reports/route_area.txt $reports/route_antennas.rpt
+file delete $reports/route_drc.rpt $flow_dir/route_dr.spef $reports/route_timing.txt $reports/route_area.txt \
+  $reports/route_antennas.rpt
 detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter $iterations -drc_report_iter_step 4 -verbose 1
 set violations 0
@@ -26,15 +26,11 @@ if {[file exists $reports/route_drc.rpt]} {
   close $file
 }
 utl::report "detailed route: $violations violations after $iterations rounds at most"
+write_db $flow_dir/route_dr.odb
 if {$violations} {
-  write_db $flow_dir/route_drc.odb
-  if {[info exists ::env(ALLOW_DRC)] && $::env(ALLOW_DRC)} {
-    puts "warning: $violations routing violations remain; the trial goes on"
-  } else {
-    error "$violations routing violations remain"
-  }
+  utl::report "the repair stage takes the $violations violations left"
+  exit
 }
-write_db $flow_dir/route.odb
 
 # antennas
 # ASAP7 has neither antenna rules nor a diode cell, so the check stands alone.
@@ -47,9 +43,9 @@ set share [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]
 # the fast corner is not timed on the slow corner's annotation.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/route.spef
+write_spef $flow_dir/route_dr.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/route.spef
+  read_spef -corner $corner $flow_dir/route_dr.spef
 }
 
 # wires before constraints, as in sign-off
