@@ -4,14 +4,14 @@ set ::clock_tree_built 1
 set reports $flow_dir/reports
 
 # detailed route
-# the route stops after DROUTE_ITERATIONS search-and-repair rounds (24 unless set). Route trial 15
+# the route stops after DROUTE_ITERATIONS search-and-repair rounds (20 unless set). Route trial 15
 # came down from 48,556 violations to 100 in its first 17 rounds, and its last ones took more than
 # 30 rounds, so the stage writes route_dr.odb whatever is left, and the next stage hands any
 # violations to the repair stage (flow/drc_repair.tcl), which routes the nets round each one
 # again. The router writes its violations every fourth round (route_drc.rpt-N), so that where the
 # last ones lie can be read while it runs.
 set_routing_resources route
-set iterations 24
+set iterations 20
 if {[info exists ::env(DROUTE_ITERATIONS)]} {
   set iterations $::env(DROUTE_ITERATIONS)
 }

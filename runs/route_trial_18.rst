@@ -34,7 +34,7 @@ Changes in this run
 - Both ECO rounds route only the nets that they changed. A route that stops
   falls back to the whole-block route, and violations go to the repair stage.
 - The hold round's margin is 8 ps (16 ps before, for the whole-block route).
-- The detailed route stops after 24 rounds and hands violations left to the
+- The detailed route stops after 20 rounds and hands violations left to the
   repair stage (``flow/drc_repair.tcl``).
 - The global-route stage repairs design, setup and hold again after the
   port-register balance, with every other cell locked while the new and
