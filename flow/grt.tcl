@@ -140,9 +140,18 @@ if {![info exists ::env(GRT_REPAIR_TIMING)] || $::env(GRT_REPAIR_TIMING)} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  repair_design
-  repair_timing -setup -setup_margin 15 -max_passes 50
-  repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+  # the balance's resizes leave the estimator with nets it holds as stale, and repair then stops
+  # at once with EST-0104 (the run of f2e50f6). A fresh estimate on placement and then on the
+  # global routes comes first, and a repair that still stops is reported and the stage goes on.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  if {[catch {
+    repair_design
+    repair_timing -setup -setup_margin 15 -max_passes 50
+    repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+  } message]} {
+    utl::warn FLW 8 "the repair after the balance stopped: $message"
+  }
 
   # only new and resized cells move, so that the balanced leaves stay where they are
   set locked {}

@@ -325,6 +325,24 @@ utilization of the core.
      - 0 (global route)
      - 1 (router, iteration 48)
      - 93,003 cells, 65% (global route)
+   * - route trial 16 (placement 18), ``make signoff``
+     - d6befa1 (flow of 69e9f5b)
+     - global route, stopped (overflow 97 on M4 to M7)
+     - -13.08 (placement)
+     -
+     -
+     - 97 (global route)
+     -
+     - 65% (tree)
+   * - route trial 17 (placement 18), ``make signoff``
+     - d6befa1 (flow of eaa3970)
+     - detailed route, not finished (291 violations after 14 of 24 rounds)
+     - -169.50 (global route); -213.34 (extracted after 4 rounds, scratch)
+     -
+     - -22.33 (global route)
+     - 0 (global route)
+     - 291 (router, round 13)
+     - 93,440 cells, 66% (global route)
 
 RTL freeze
 ----------
@@ -401,6 +419,13 @@ Records
   start per leaf and the flowlet sets' young halves, whose detailed route was
   still 1 violation short when the session ended, with the density and
   setup by stage
+- `route_trial_16.rst`: wider global-route margins on M2 and M3, whose
+  global route overflowed, and three other margins routed by hand on its tree
+- `route_trial_17.rst`: the closing run of ``eaa3970``, whose detailed route
+  had not finished when the session ended
+- `route_trial_18.rst`: the closing run with both ECO rounds routed
+  incrementally, after the crash of route trials 6 and 13 was traced to the
+  rounds' own extraction
 - `stage_timing.rst`: each timing stage's set-up against sign-off's on route
   trial 9's final database, with the constraints read before and after the
   wires
