@@ -1325,3 +1325,90 @@ below were made before the stage's first run in the flow.
        setup test was set for BUFx2 and BUFx4f, not for a BUFx6f driving
        40 loads. Not changed.
      - reading
+
+
+Review of the incremental ECO rounds and the route repair
+---------------------------------------------------------
+
+From ``2c43fd5`` both ECO rounds read the SPEF of the stage before, route
+only their changed nets, fall back to the whole-block route only when that
+route stops, and hand violations to the repair stage. The detailed route
+stops after 20 rounds and its violations go to the same repair stage, and
+the global-route stage repairs again after the port-register balance. The
+change was reviewed from its diff and the stages around it, by a review
+with no part in writing it, before any run of it on this design. The review
+ran no tool on the design. The fixes were made in ``581fee2`` and the
+commits after it, before the closing run of ``0ca6723``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A violation database from an earlier attempt could be taken by the
+       make file for this round's and repaired, since the round deleted it
+       only just before its route, and the repair stage wrote its own
+       failure over its input.
+     - high
+     - The make file deletes it before the round, the round deletes its
+       reports, SPEF and marker at its start, and the repair stage writes
+       its failure as ``NAME_repair_drc.odb``.
+     - reading
+   * - R2
+     - The repair stage's timing report took the name of the last net that
+       it touched.
+     - medium
+     - The stage's name has a variable of its own.
+     - reading
+   * - R3
+     - A round that failed after writing its database and SPEF, in a report
+       or at exit, was thrown away for a whole-block route.
+     - medium
+     - The round writes ``eco_KIND.done`` after its last report, and the
+       make file takes a round with that marker as made.
+     - reading
+   * - R4
+     - More violations than the repair stage takes (then 200) end the flow,
+       and the stage had never run on a routed database.
+     - medium
+     - The stage takes up to 400. It ran on the kit's ``gcd`` block (route
+       trial 18 record). No fallback follows a refusal. Open.
+     - closing run record
+   * - R5
+     - Rows I3, I5, I8 and I9 and the README did not yet say what the change
+       does, and the crash's cause rested on a reproduction with no record.
+     - medium
+     - The rows and the README were rewritten, and route trial 18's record
+       gives the reproduction. The change is marked as not yet run on this
+       design.
+     - reading
+   * - R6
+     - A round with ``ECO_ROUTE=0`` wrote no SPEF, and the next round could
+       read an old one. ``clean-flow`` kept the SPEFs.
+     - low
+     - The option is gone, and ``clean-flow`` removes SPEFs and markers.
+     - reading
+   * - R7
+     - The ECO stamps missed ``ALLOW_DRC`` and the SPEFs that the rounds
+       read.
+     - low
+     - Both are stamped, and each SPEF is made with its database.
+     - reading
+   * - R8
+     - Where the repair stage made a stage's database, older route reports
+       stayed in place, and no antenna check ran.
+     - low
+     - Each stage deletes its reports at its start, the route stage was
+       split from its repair, and the repair stage runs the antenna check.
+     - reading
+   * - R9
+     - The new legalization in the global-route stage could move the
+       balanced leaves.
+     - low
+     - Every cell that the repair left alone is locked around it.
+     - reading

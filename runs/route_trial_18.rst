@@ -1,11 +1,26 @@
 Route trial 18
 ==============
 
-Route trial 18 is ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` of the
-commit that this record lands with, in a detached checkout of its own. Its
-build folder held the stages from synthesis to the clock tree of commit
-``6574c8d``, made in this session with the same stage inputs and threads,
-which the stamps took as made. Every later stage ran from this commit.
+Route trial 18 is ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` of
+``f2e50f6``, in a detached checkout of its own, and route trial 19 the same
+of ``0ca6723`` after it stopped. Their build folder held the stages from
+synthesis to the clock tree of ``6574c8d``, made in this session with the
+same stage inputs and threads, which the stamps took as made. The tree gave
+route trial 15's figures to the last digit (-1.04 ps setup, -27.46 ps hold).
+
+Route trial 18 stopped in the global-route stage after 55 minutes. The new
+repair after the port-register balance found the estimator holding nets
+that the balance had resized as stale::
+
+   before the repair after the balance:
+   worst slack max -169.50
+   worst slack min -22.33
+   [ERROR EST-0104] inconsistent parasitics state
+
+The figures before the repair equal route trial 17's at the stage's end. From
+``0ca6723`` the repair estimates afresh, on placement and then on the global
+routes, before it starts, and a repair that still stops is reported and the
+stage goes on.
 
 Why the incremental ECO route crashed
 -------------------------------------
@@ -27,6 +42,19 @@ incrementally::
 
 The ECO rounds now read the SPEF that the stage before them wrote after its
 database, and extract only after writing their own.
+
+The repair stage on a routed database
+------------------------------------
+
+``flow/drc_repair.tcl`` had not run on a routed database. On the same
+``gcd`` block (its ``5_route.odb``, 2 threads, slow corner, without the SPEF
+step, whose constraints name this block's ports) it read a report of two
+short violations written by hand in the router's format, each on the pin
+box of one net. Its first round took the wires off 62 nets within the
+0.5 um halo, 2 of them clock nets, and routed them with the rest kept, from
+58 violations after the first pass to 0 after the fourth, and it wrote the
+database. That shows the stage's reading, ripping and routing on a routed
+database. It does not show that it clears real violations of this block.
 
 Changes in this run
 -------------------
