@@ -64,6 +64,38 @@ if {[llength $violations] > 400} {
   error "[llength $violations] violations are more than a repair of the last ones should take"
 }
 
+# cells by 10 um bin, so that each violation looks only at the cells near it
+proc index_cells {} {
+  global block dbu cell_bins
+  set size [expr {10 * $dbu}]
+  set cell_bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set entry [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set bx [expr {[$box xMin] / $size}]} {$bx <= [$box xMax] / $size} {incr bx} {
+      for {set by [expr {[$box yMin] / $size}]} {$by <= [$box yMax] / $size} {incr by} {
+        dict lappend cell_bins $bx,$by $entry
+      }
+    }
+  }
+}
+proc cells_in {x1 y1 x2 y2} {
+  global dbu cell_bins
+  set size [expr {10 * $dbu}]
+  set found [dict create]
+  for {set bx [expr {$x1 / $size}]} {$bx <= $x2 / $size} {incr bx} {
+    for {set by [expr {$y1 / $size}]} {$by <= $y2 / $size} {incr by} {
+      if {![dict exists $cell_bins $bx,$by]} continue
+      foreach entry [dict get $cell_bins $bx,$by] {
+        lassign $entry inst cx1 cy1 cx2 cy2
+        if {$cx2 < $x1 || $cx1 > $x2 || $cy2 < $y1 || $cy1 > $y2} continue
+        dict set found $inst 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 set halos {0.5 1.0 2.0 4.0}
 set round 0
 set drc $reports/${stage}_repair.rpt
@@ -97,18 +129,19 @@ foreach halo $halos {
   }
 
   # nets of the cells in each halo
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area ax1 ay1 ax2 ay2
-      if {[$box xMax] < $ax1 || [$box xMin] > $ax2 || [$box yMax] < $ay1 || [$box yMin] > $ay2} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set touched [$net getName] $net
-        }
+  index_cells
+  set halo_cells [dict create]
+  foreach area $boxes {
+    foreach inst [cells_in {*}$area] {
+      dict set halo_cells $inst 1
+    }
+  }
+  foreach inst [dict keys $halo_cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
       }
-      break
     }
   }
 
@@ -122,18 +155,20 @@ foreach halo $halos {
       set vy1 [expr {round($y1 * $dbu) - $margin}]
       set vx2 [expr {round($x2 * $dbu) + $margin}]
       set vy2 [expr {round($y2 * $dbu) + $margin}]
-      foreach inst [$block getInsts] {
+      foreach inst [cells_in $vx1 $vy1 $vx2 $vy2] {
         if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
-        set box [$inst getBBox]
-        if {[$box xMax] < $vx1 || [$box xMin] > $vx2 || [$box yMax] < $vy1 || [$box yMin] > $vy2} continue
         lappend movers $inst
       }
     }
     set movers [lsort -unique $movers]
+    set moving [dict create]
+    foreach inst $movers {
+      dict set moving $inst 1
+    }
     global_route -start_incremental
     set locked {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $movers} {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
@@ -143,7 +178,18 @@ foreach halo $halos {
       dict set places [$inst getName] [$inst getLocation]
       set_placement_padding -instances [$inst getName] -left 2 -right 2
     }
-    detailed_placement
+    # with every other cell locked the padded cells may find no room, and they then stay where
+    # they were
+    if {[catch {detailed_placement} message]} {
+      utl::warn FLW 9 "round $round: the cells at the violations found no room with padding ($message); they stay"
+      foreach inst $movers {
+        set_placement_padding -instances [$inst getName] -left 0 -right 0
+        lassign [dict get $places [$inst getName]] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+      detailed_placement
+    }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }

@@ -56,6 +56,14 @@ box of one net. Its first round took the wires off 62 nets within the
 database. That shows the stage's reading, ripping and routing on a routed
 database. It does not show that it clears real violations of this block.
 
+A copy of the stage that moved the cells at the violations from its first
+round (its third otherwise) stopped with DPL-0036 on ``gcd``: with two sites
+of padding and every other cell locked, two flip-flops found no room. From
+``5051c35``'s successor the stage then puts those cells back where they
+were and goes on, which the same copy then did, ending with 0 violations.
+Each round also looks up the cells near each violation in 10 um bins, where
+it had compared every cell with every violation.
+
 Changes in this run
 -------------------
 
