@@ -76,7 +76,73 @@ Changes in this run
   port-register balance, with every other cell locked while the new and
   resized ones are legalized.
 
+Route trial 19
+--------------
+
+Route trial 19 started at the global-route stage, since grt.odb had not been
+written, and took 71 minutes for it. The repair after the balance ran on the
+fresh estimate, which read -80.93 ps where the stale one had read
+-169.50 ps::
+
+   Iter  | Removed | Resized | Inserted | Cloned | WNS     | Viol | Worst
+   0*    |       0 |       0 |        0 |      0 | -80.925 |  661 | u_changed_bits.row[112].u_row_gate.u_gate/ENA
+   final |       1 |     293 |       12 |      1 | +15.131 |    0 | u_counters.path_bytes[439]/D
+   hold: 369 buffers, -22.33 ps to -15.88 ps (RSZ-0064, not all within the margin)
+
+After legalization and the last global route the stage ended as follows,
+against route trial 17's end on the same tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (global-route wires)
+     - route trial 17
+     - route trial 19
+   * - worst setup, SS
+     - -169.50 ps
+     - -20.72 ps (``u_leaf_tables.age_row_bits[100].u_row_gate.u_gate/ENA``)
+   * - worst hold, FF
+     - -22.33 ps
+     - -15.88 ps (``request_write_data[24]/SI``, axi_clk)
+   * - overflow
+     - 0
+     - 0
+   * - cells, utilization
+     - 93,440, 66%
+     - 94,163 (72,331 logic, SLVT 2.2%), 66%
+   * - port-register leaves at SS
+     - not kept
+     - 483.2 to 520.3 ps
+
+The detailed route then ran on 12 threads. Its violations after each round,
+with route trial 17's for the same rounds::
+
+   round           0        1        2        3       4
+   route trial 17  46,544   20,172   21,594   5,040   2,672
+   route trial 19  47,480   21,186   21,777   5,410   2,998
+
+Pin access took 7 minutes and the rounds 21, 26, 22, 16 and 9 minutes on
+this machine (2.0 GHz). The report of round 4 (2,998 violations) has 1,365
+end-of-line keep-out faults, 673 shorts, 381 metal spacing and 306
+end-of-line spacing faults, 966 on M2, 875 on M3 and 666 on M4. Nearly all
+lie in two places, the changed-bit array at the west edge and a column
+through the age array west of the leaf-table macros, the same dense spots
+that route trial 15's placement record named:
+
+.. image:: route_trial_19_violations.png
+
+Drawn by ``klayout -zz -r scripts/violation_image.py -rd
+boxes=build/flow/reports/place_boxes.txt -rd
+drc=build/flow/reports/route_drc.rpt-4.rpt -rd png=...``, over the cells as
+placed before the tree.
+
 Open
 ----
 
-The run was in progress when this record first landed.
+- The rest of route trial 19: rounds 5 to 19, the repair stage on a real
+  database, both incremental ECO rounds, the patches, sign-off and the views.
+  A closing run of this RTL takes more than one session on this machine, so
+  it goes on from the build folder where the stamps allow.
+- The density of the changed-bit array and of the age array's column, where
+  the router's faults gather. Lowering it there is the next change to judge,
+  at the router's first rounds.

@@ -343,6 +343,24 @@ utilization of the core.
      - 0 (global route)
      - 291 (router, round 13)
      - 93,440 cells, 66% (global route)
+   * - route trial 18 (placement 18), ``make signoff``
+     - d6befa1 (flow of f2e50f6)
+     - global route, stopped (EST-0104 in the repair after the balance)
+     - -169.50 (global route, before that repair)
+     -
+     - -22.33 (global route, before that repair)
+     - 0 (global route)
+     -
+     - 66% (global route)
+   * - route trial 19 (placement 18), ``make signoff``
+     - d6befa1 (flow of 0ca6723)
+     - detailed route, in progress (2,998 violations after round 4 of 20)
+     - -20.72 (global route)
+     - -107.9 (global route)
+     - -15.88 (global route)
+     - 0 (global route)
+     - 2,998 (router, round 4)
+     - 94,163 cells, 66% (global route)
 
 RTL freeze
 ----------
@@ -423,9 +441,10 @@ Records
   global route overflowed, and three other margins routed by hand on its tree
 - `route_trial_17.rst`: the closing run of ``eaa3970``, whose detailed route
   had not finished when the session ended
-- `route_trial_18.rst`: the closing run with both ECO rounds routed
-  incrementally, after the crash of route trials 6 and 13 was traced to the
-  rounds' own extraction
+- `route_trial_18.rst`: route trials 18 and 19, the closing runs with both
+  ECO rounds routed incrementally, after the crash of route trials 6 and 13
+  was traced to the rounds' own extraction, with the global-route stage's
+  repair after the balance and the router's faults of round 4 drawn
 - `stage_timing.rst`: each timing stage's set-up against sign-off's on route
   trial 9's final database, with the constraints read before and after the
   wires

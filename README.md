@@ -18,65 +18,47 @@ passed and none open, and the picture above is its layout. Its tree met
 sign-off's clock check at the register and macro clock pins, but read up to
 113.0 ps of clock slew at SS inside the tree.
 
-**The RTL has changed since** to repair two decision faults, so neither
-release 1.1 nor any later layout holds the current design. From `ebbffbe`
-and `d6befa1` the feedback search of each destination leaf starts at a count
-of that leaf's own descriptors, so a changed from-leaf entry is carried at
-least once in any 17 descriptors to its leaf, whatever the traffic to other
-leaves, and each flowlet set keeps two young-half flip-flops, with old
-entries retired by a timestamp write, so a flowlet entry idle for 2^13 ticks
-or more is never live. `GAP` has 13 bits for that. The interface, the
-reference model and the bench follow (`test=feedback` and `test=flowlets`
-fail on the earlier RTL and pass now, and `test=flowlets` also fails on
-`ebbffbe`, before the distance-5 retirement of review row L4 was taken as
-old), and a review of the change is in the
-design review, rows L1 to L8. The outline stays as frozen. Synthesis went
-from 62,647 to 71,891 logic cells, 58.2% of the frozen core. Route trial 15,
-the first layout of this RTL (`make finish THREADS=12` of `d6befa1` from an
-empty build folder), placed at 60% and routed globally with no overflow and
--59.98 ps of setup at SS, but its detailed route was still 1 violation short
-after 48 of its 64 rounds when this session ended (65% utilization after the
-clock tree, against the frozen RTL's 58%), so **the current RTL has no
-signed-off layout and no hand-off views**. Its run record gives the figures
-by stage. Route trial 16 (`69e9f5b`, wider M2 and M3 margins from the global
-route on) overflowed in global route, and scratch routes of its tree chose
-the 40% M2 margin of `eaa3970`, which took only 4% off the detailed route's
-first pass (46,544 violations). Route trial 17, the closing run of `eaa3970`,
-was at 291 violations after 14 of its 24 route rounds when this session
-ended, and has reached neither the ECO nor sign-off.
+**The RTL has changed since** to repair two decision faults, so release 1.1
+does not hold the current design. The feedback search of each destination
+leaf starts at a count of that leaf's own descriptors, so a changed
+from-leaf entry is carried at least once in any 17 descriptors to its leaf,
+and each flowlet set keeps two young-half flip-flops, with old entries
+retired by a timestamp write, so a flowlet entry idle for 2^13 ticks or more
+is never live (`GAP` has 13 bits). The interface, the reference model and
+the bench follow (`test=feedback` and `test=flowlets` fail on the earlier
+RTL and pass now), and the change is reviewed in the design review, rows L1
+to L8. The outline stays as frozen. Synthesis went from 62,647 to 71,891
+logic cells, 58.2% of the frozen core, and 65% after the clock tree.
 
-The flow changed before that as well, without touching the RTL, the outline
-or the locked limits: both SDCs hold the clock slew to 60 ps at every pin and
-corner, the tree stage puts a root buffer at the `clk` pin and mends and
-balances the tree on global routes, every timing stage reads its wires
-before its constraints, the ECO moves no register, a slew patch splits the
-nets that the ECO's route leaves slow, a port-register patch balances the
-port registers' leaves on the routed wires, and the hold patch times both
-modes. Closing runs of these flows (route trials 11 to 14) have not yet
-given SIGNOFF PASS, so **release 1.2 is not made**.
+**The current RTL has no signed-off layout and no hand-off views.** Its
+closing run, route trial 19 (`make signoff THREADS=12 SIGNOFF_ARGS=--record`
+of `0ca6723`), was in its detailed route when these figures were read, at
+2,998 violations after round 4 of 20 (route trial 17 had 2,672), nearly all
+in the changed-bit array and in one column of the age array. Its
+global-route stage ended with no overflow at
+-20.72 ps of setup and -15.88 ps of hold (worst of SS and FF, global-route
+wires), where route trial 17 ended at -169.50 ps and -22.33 ps: the stage
+now repairs again after the port-register balance, on a fresh estimate. A
+closing run of this RTL takes more than one session on this machine (about
+2 h 20 min to the detailed route, more than 2 h for its 20 rounds, then the
+ECO, the patches and sign-off), so it goes on from its build folder, whose
+stamps keep the stages made by the same inputs.
 
-Route trial 14, the closing run of `e489041` from an empty build folder,
-reached sign-off in 3 h 52 min on 12 threads, and **sign-off failed** in its
-clock check alone: six registers of one port-register leaf read 65.66 ps of
-clock slew at TT against 60 ps. Its port-register patch had resized that
-leaf's driver and routed the leaf again, and the router took the net round a
-detour (in a scratch run of the same stage, 40 to 98 um of wire). Sign-off's
-port skew passed (36.7 ps against 44.4 ps), and the own port-skew check read
-41.0 ps at SS against 30 ps. From `bf91f36` the port-register patch
-balances the leaves by swapping the threshold-voltage flavour of each
-leaf's driver and of the buffer ahead of it, which changes no wire, and
-routes only when whole delay buffers are still needed. On route trial 14's
-own slew-patched database it took the leaves from 41.2 to 20.4 ps at SS
-with 27 swaps and no route. Taken outside make through the later stages of
-`3a86602` in a scratch folder, that database passed sign-off's clock,
-slack and electrical checks (clock slew 46.5 ps at TT, port skew 36.6 ps,
-setup +1.38 ps at SS, hold +3.23 ps at FF) and the own port-skew and
-clock-slew checks (20.4 ps and 56.8 ps at SS), but the hold patch's own
-check failed on one clock net that its route had rewired. That was a
-continuation, not a closing run, and no other sign-off check ran on it.
-The figures below name their run, and the run records of route trials 9 and
-11 to 15 give the runs. The table's layout figures are of the RTL before the
-repair; route trial 15 has none past global route.
+The ECO rounds now route only the nets that they changed. Their incremental
+routes had crashed in route trials 6 and 13 because each round extracted
+its wires in its own session, which rewrites every net's wire (review row
+I9, run record of route trial 18); they now read the SPEF of the stage
+before. The last violations of the detailed route go to a repair stage
+(`flow/drc_repair.tcl`). Neither has yet run on this design.
+
+Route trial 14, the last closing run of the RTL before the repair
+(`e489041`), passed 27 sign-off checks and failed the clock check on six
+registers of one port-register leaf (65.66 ps of clock slew at TT against
+60 ps), after its port-register patch routed that leaf round a detour. The
+port-register patch now balances the leaves by threshold-voltage flavour,
+which changes no wire, and routes only where whole delay buffers are still
+needed. The figures below name their run, and the run records give the
+runs. The table's layout figures are of the RTL before the repair.
 
 | target | specification | release 1.1 (route trial 9, final database) | route trial 14 (`e489041`, final database) | status |
 |---|---|---|---|---|
@@ -119,29 +101,17 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 
 Open:
 
-- A signed-off layout of the current RTL. Route trials 16 and 17 (run
-  records) did not reach sign-off. The detailed route stops after 20
-  rounds, and a route that leaves violations hands them to a repair stage
-  (`flow/drc_repair.tcl`) that routes the nets round each violation again
-  and moves the cells at it. That stage has been seen to fail on a malformed
-  violation report and on a report of 5,040 violations, and has not yet run
-  on a routed database. Route trial 15 (`d6befa1`) did
-  not finish its detailed route in this session: 1 violation on M3 after
-  48 of 64 rounds (100 after 17, 3 after 33). After the clock tree it stood at 65%
-  utilization against the frozen RTL's 58%, with 18% more wire; its dense
-  spots, the changed-bit array and the age band, were as dense in the
-  frozen RTL. Setup at global route was -59.98 ps, because the tree is
-  deeper (port registers at 487.7 to 512.6 ps) and a changed-bit row gate's
-  enable comes from a late register. Its run record names the changes to
-  try first.
-- Release 1.2. Route trial 14 (`e489041`), the first closing run with the
-  slew patch and an ECO that moves no register, passed 27 sign-off checks
-  and failed the clock check on one leaf's clock slew (65.66 ps at TT). The
-  cause, a detour in the port-register patch's route of a resized leaf
-  driver, is taken out by the flavour-only port-register patch of
-  `bf91f36` to `3a86602`, which has not yet run in a closing run. On this
-  machine a closing run with sign-off takes about 3 h 50 min on 12 threads,
-  so it has to start first in a session.
+- A signed-off layout of the current RTL. Route trial 19 had not reached
+  the ECO when these figures were read (see above). The repair stage for the
+  last routing violations has run only on the kit's `gcd` block (route
+  trial 18 record), and refuses more than 400 violations with no fallback
+  (review row R4). After the clock tree the current RTL stands at 65%
+  utilization against the frozen RTL's 58%, with 18% more wire, and its
+  detailed route needs far more rounds (route trial 15: 48,556 violations
+  after the first pass, 1 left after 48 rounds).
+- Release 1.2. The flavour-only port-register patch, which takes out the
+  cause of route trial 14's clock-slew miss, has not yet run in a closing
+  run.
 - The hold patch's route can still rewire a clock net next to its new
   buffers (review row H8). In route trial 14 it rewired none, but in the
   continuation on that run's database, with the flavour-balanced leaves,
@@ -161,15 +131,15 @@ Open:
 - The port-register patch's whole-step round routes clock nets again and
   keeps the slew guard of review row E6, which has not yet run on a routed
   round.
-- Both ECO rounds now route only the nets that they changed. The
-  incremental route of route trials 6 and 13 crashed because each round
-  extracted its wires in its own session, which rewrites every net's wire
-  (review row I9); the rounds now read the SPEF of the stage before. The
-  change has not yet run on this design.
+- Both ECO rounds route only the nets that they changed, with a hold
+  margin of 8 ps (review rows I8 and I9). This has not yet run on this
+  design. A register's clock net that the router stops on (DRT-1231) is
+  routed again, which no margin covers (row I3).
 - Port-register spread and clock slew stay listed in `signoff/pending`
   until a final database meets them. The global-route stage still delays
-  nearly every leaf to the latest one (48 of 50), which raises the port
-  registers' insertion delay by a step.
+  nearly every leaf to the latest one, which raises the port registers'
+  insertion delay by a step (route trial 19: leaves at 483.2 to 520.3 ps at
+  SS on global-route wires).
 - Tree stage weaknesses from its review and run: the leaves are balanced at
   SS alone (review row T3). The tree stage's hold repair inserts about 4,100
   buffers, where route trial 9's stopped after 45 at -73 ps on scan-enable
