@@ -197,10 +197,13 @@ foreach channel $channels {
 # round the pair and the overflow grew to 8,234. The array's ports are few (a row write from
 # egress at the west edge, the row clear and read selects, and a 16-bit row read), so the
 # flops stand west of the leaf-table pairs, where no macro lies between them and their logic.
-# Array row r takes placement rows 2r and 2r+1, eight bits in each, so that a row's clock net
-# stays within two rows and each column's read tree stands in the gap beside its column. The
-# flops stay fixed during global placement, like the channel registers, and are free for
-# repair and detailed placement.
+# Array row r takes placement rows 3r to 3r+2 (six, five and five bits), so that a row's clock net
+# stays within three rows and each column's read tree stands in the gap beside its column. Two
+# placement rows for each array row (eight bits in each) filled the array's 10 um bins to 78-83%
+# at placement and 88-96% after the tree's clock and hold buffers, against 57% over the core
+# (route trial 20, scripts/density_bins.tcl), and the detailed route's violations gathered there
+# (route trial 19: 47,480 after its first round). The array is centred on the core's height. The flops stay fixed during
+# global placement, like the channel registers, and are free for repair and detailed placement.
 proc array_bits {gate_pattern flop_pattern} {
   # rows as lists of flops ordered by bit, from the loads of each row clock gate
   set rows [dict create]
@@ -221,37 +224,36 @@ proc array_bits {gate_pattern flop_pattern} {
   return $rows
 }
 set core [$block getCoreArea]
-set from_leaf_top 0
 set leaf_west [$core xMax]
 foreach macro $macros {
   set name [string map {\\ ""} [$macro getName]]
   set box [$macro getBBox]
-  if {[string first "leaf_table\[1\]" $name] >= 0} {
-    set from_leaf_top [expr {max($from_leaf_top, [$box yMax])}]
-  }
   if {[string first "leaf_table\[" $name] >= 0} {
     set leaf_west [expr {min($leaf_west, [$box xMin])}]
   }
 }
 # the row gate also clocks the leaf's search-start count, which placement is left to place
 set array_rows [array_bits {^u_changed_bits\.row\[([0-9]+)\]\.u_row_gate\.u_gate$} {^u_changed_bits\.changed\[}]
-set bits_per_row 8
+set rows_per_array_row 3
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 set rows_by_y [dict create]
 foreach row [$block getRows] {
   dict set rows_by_y [[$row getBBox] yMin] $row
 }
+set array_height [expr {$rows_per_array_row * [dict size $array_rows] * $row_height}]
 set array_y ""
 foreach row_y [lsort -integer [dict keys $rows_by_y]] {
-  if {$row_y >= $from_leaf_top + 4 * $row_height} {
+  if {$row_y >= ([$core yMin] + [$core yMax] - $array_height) / 2} {
     set array_y $row_y
     break
   }
 }
+if {$array_y eq "" || $array_y + $array_height > [$core yMax]} {
+  error "the changed-bit array ([expr {$array_height / double($dbu)}] um) does not fit the core's height"
+}
 set array_west [expr {[$core xMin] + 2 * $dbu}]
 set array_east [expr {$leaf_west - 2 * $dbu}]
-set array_height [expr {2 * [dict size $array_rows] * $row_height}]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 # fixed cells only: the scan stage's initial placement leaves every other cell placed too
 set occupied [dict create]
@@ -289,19 +291,35 @@ proc fix_cell {cell x y} {
 }
 
 set array_cells 0
-set pitch [expr {($array_east - $array_west) / $bits_per_row}]
 foreach row_index [lsort -integer [dict keys $array_rows]] {
+  set flops [dict get $array_rows $row_index]
+  set bits [llength $flops]
+  # bit b goes to placement row (b * rows) / bits of its array row, spread evenly over that row
+  set counts [lrepeat $rows_per_array_row 0]
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    set sub [expr {$bit * $rows_per_array_row / $bits}]
+    lset counts $sub [expr {[lindex $counts $sub] + 1}]
+  }
   set bit 0
-  foreach flop [dict get $array_rows $row_index] {
-    set y [expr {$array_y + (2 * $row_index + $bit / $bits_per_row) * $row_height}]
+  set place_in_row 0
+  set last_sub -1
+  foreach flop $flops {
+    set sub [expr {$bit * $rows_per_array_row / $bits}]
+    if {$sub != $last_sub} {
+      set place_in_row 0
+      set last_sub $sub
+    }
+    set y [expr {$array_y + ($rows_per_array_row * $row_index + $sub) * $row_height}]
     if {![dict exists $rows_by_y $y]} {
       error "no placement row at [expr {$y / double($dbu)}] um for changed-bit row $row_index"
     }
-    set x [expr {$array_west + ($bit % $bits_per_row) * $pitch}]
+    set pitch [expr {($array_east - $array_west) / [lindex $counts $sub]}]
+    set x [expr {$array_west + $place_in_row * $pitch}]
     set x [free_x [expr {$x - $x % $site}] $y [[$flop getMaster] getWidth]]
     fix_cell $flop $x $y
     incr array_cells
     incr bit
+    incr place_in_row
   }
 }
 puts [format "changed-bit array: %d flops in %d rows, x %.1f-%.1f um, y %.1f-%.1f um" $array_cells \
@@ -438,8 +456,11 @@ puts "changed-bit array: $placed of $total first-level read gates at their bits"
 # x = 128 um. Their row clocks and enables crossed the changed-bit array, where placement 15's
 # global route overflowed, and one age-bit read net carried route trial 4's worst setup path and
 # its clock-slew misses. The age bits are laid out like the changed bits, between the leaf-table
-# pairs and east of them: array row r on one placement row, with a free row after every third,
-# and bit i at a sixteenth of the width.
+# pairs and east of them: array row r on one placement row, with a free row after every second,
+# and bit i at a sixteenth of the width. With a free row after every third over 52 um (route
+# trial 20), the array's 10 um bins stood at 74-84% at placement and up to 96% after the tree,
+# and one of its columns held the detailed route's second cluster of violations; a free row after
+# every second over 60 um gives the bits about a quarter more room.
 set age_rows [array_bits {^u_leaf_tables\.age_row_bits\[([0-9]+)\]\.u_row_gate\.u_gate$} {.}]
 set south_top 0
 set north_bottom [$core yMax]
@@ -452,8 +473,8 @@ foreach macro $macros {
     set north_bottom [expr {min($north_bottom, [$box yMin])}]
   }
 }
-set age_spread 3
-set age_width 52.0
+set age_spread 2
+set age_width 60.0
 set age_height [expr {([dict size $age_rows] + ([dict size $age_rows] - 1) / $age_spread) * $row_height}]
 set age_y ""
 foreach row_y [lsort -integer [dict keys $rows_by_y]] {
@@ -489,6 +510,31 @@ if {$age_cells != 2048} {
 puts "age-bit array: [fix_bit_gates $age_rows $age_east] gates beside their bits"
 lassign [fix_read_gates $age_rows $age_y [expr {$age_y + $age_height}] $age_east] placed total
 puts "age-bit array: $placed of $total first-level read gates at their bits"
+
+# fixed cells against the macros and the core
+# free_x looks only at other fixed cells, so a layout that reached a macro would be placed on it
+# without a word. Every cell fixed above is checked here, and an overlap stops the stage.
+set misplaced 0
+foreach cell $channel_cells {
+  set box [$cell getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    puts "fixed cell [$cell getName] lies outside the core"
+    incr misplaced
+    continue
+  }
+  foreach macro $macros {
+    set macro_box [$macro getBBox]
+    if {[$box xMin] < [$macro_box xMax] && [$macro_box xMin] < [$box xMax] &&
+        [$box yMin] < [$macro_box yMax] && [$macro_box yMin] < [$box yMax]} {
+      puts "fixed cell [$cell getName] overlaps the macro [$macro getName]"
+      incr misplaced
+    }
+  }
+}
+if {$misplaced} {
+  error "$misplaced fixed cells overlap a macro or leave the core"
+}
+puts "[llength $channel_cells] fixed cells clear of the macros"
 
 # scan chains
 # the scan stage stitched the chains on the initial placement, before the channel registers and
