@@ -357,10 +357,12 @@ restitching or the row clock gating.
        printed but not checked. A core lower than about 114 um would fix age
        bits on the way 0 and 2 macros without an error.
      - low
-     - Not made. The outline is frozen, on which the array clears the way 0
-       and 2 macros by 5.5 um, and the floorplan check fails on any cell
-       inside a macro's halo.
-     - not tested on another outline
+     - Made in part. Every cell that the script fixes is checked against
+       the macros and the core, and an overlap stops the stage. The row
+       lookup and the counts of fixed gates are still not checked.
+     - the stage's fixed-cell part on route trial 20's scan database with a
+       free row after every age row: 341 overlaps and a stop; with the
+       committed layout, 24,040 fixed cells clear of the macros
    * - P6
      - Placement 16 ran on one thread on a database with the older M7 straps,
        so its figures are not shown to be what the committed flow gives.

@@ -466,10 +466,12 @@ write and capture registers. The north row holds, west to east, the to-leaf
 pair and flowlet ways 0 and 1; the south row the from-leaf pair and ways 2
 and 3. The middle band carries the ingress pipeline from west to east: input
 registers and egress logic at the west edge, the changed-bit array west of
-the leaf-table pairs, and path selection beside the from-leaf pair. The age
-array lies in the band between the two leaf-table pairs and runs east from
-their west edge to the west macros of flowlet ways 0 and 2. Each of its rows
-takes one placement row, with a free row after every third. The flowlet
+the leaf-table pairs, over the middle five sixths of the core's height with
+three placement rows for each array row, and path selection beside the
+from-leaf pair. The age array lies in the band between the two leaf-table
+pairs and runs 60 um east from their west edge, past the west macros of
+flowlet ways 0 and 2 to those pairs' channels. Each of its rows takes one
+placement row, with a free row after every second. The flowlet
 decision is in the centre, and the output registers at the east edge. The
 young halves of the flowlet sets and the leaves' search-start counts are left
 to global placement. The
