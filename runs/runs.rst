@@ -354,13 +354,31 @@ utilization of the core.
      - 66% (global route)
    * - route trial 19 (placement 18), ``make signoff``
      - d6befa1 (flow of 0ca6723)
-     - detailed route, in progress (2,998 violations after round 4 of 20)
+     - detailed route, ended with the session (2,998 violations after round 4 of 20)
      - -20.72 (global route)
      - -107.9 (global route)
      - -15.88 (global route)
      - 0 (global route)
      - 2,998 (router, round 4)
      - 94,163 cells, 66% (global route)
+   * - route trial 20 (placement 18), ``make signoff``
+     - d6befa1 (flow of 97f2fa2)
+     - global route, stopped by hand after the tree
+     -
+     -
+     -
+     -
+     -
+     - 91,816 cells (tree)
+   * - route trial 21 (placement 19), ``make signoff``
+     - d6befa1 (flow of 3e0f37c)
+     - global route, ended with the session
+     - -27.92 (placement)
+     - -764 (placement)
+     - -10.86 (placement); -11.885 (tree, FF)
+     - 0 (placement)
+     -
+     - 91,315 cells (tree)
 
 RTL freeze
 ----------
@@ -445,6 +463,11 @@ Records
   ECO rounds routed incrementally, after the crash of route trials 6 and 13
   was traced to the rounds' own extraction, with the global-route stage's
   repair after the balance and the router's faults of round 4 drawn
+- `route_trial_20.rst`: route trial 20, stopped after its tree stage, with
+  the density of the two bit arrays and the tree stage's hold buffers
+- `route_trial_21.rst`: route trial 21, the arrays spread (placement 19),
+  ended with the session in its global-route stage, with its density against
+  route trial 20's
 - `stage_timing.rst`: each timing stage's set-up against sign-off's on route
   trial 9's final database, with the constraints read before and after the
   wires

@@ -30,19 +30,20 @@ RTL and pass now), and the change is reviewed in the design review, rows L1
 to L8. The outline stays as frozen. Synthesis went from 62,647 to 71,891
 logic cells, 58.2% of the frozen core, and 65% after the clock tree.
 
-**The current RTL has no signed-off layout and no hand-off views.** Its
-closing run, route trial 19 (`make signoff THREADS=12 SIGNOFF_ARGS=--record`
-of `0ca6723`), was in its detailed route when these figures were read, at
-2,998 violations after round 4 of 20 (route trial 17 had 2,672), nearly all
-in the changed-bit array and in one column of the age array. Its
-global-route stage ended with no overflow at
--20.72 ps of setup and -15.88 ps of hold (worst of SS and FF, global-route
-wires), where route trial 17 ended at -169.50 ps and -22.33 ps: the stage
-now repairs again after the port-register balance, on a fresh estimate. A
-closing run of this RTL takes more than one session on this machine (about
-2 h 20 min to the detailed route, more than 2 h for its 20 rounds, then the
-ECO, the patches and sign-off), so it goes on from its build folder, whose
-stamps keep the stages made by the same inputs.
+**The current RTL has no signed-off layout and no hand-off views.** The last
+finished layout is release 1.1's (`0cd27fd`, RTL `f3454d0`), which still has
+both decision faults. Of the current RTL's closing runs, route trial 19
+(`0ca6723`) ended with the session in its detailed route at 2,998
+violations after round 4 of 20, nearly all in the changed-bit array and in
+one column of the age array; its global-route stage had ended with no
+overflow at -20.72 ps of setup and -15.88 ps of hold (worst of SS and FF,
+global-route wires). Commit `3e0f37c` spreads both bit arrays (placement
+19): in 10 um bins after the tree, 16 bins at 80% or more and the densest
+at 90.2%, against route trial 20's 28 and 95.8% on the earlier layout.
+Route trial 21 of that commit ended with the session in its global-route
+stage, so placement 19 has not yet been shown to route. Route trial 22,
+`make signoff THREADS=12 SIGNOFF_ARGS=--record` of `f680ac4` (the same flow)
+from an empty build folder, had not finished when this was written.
 
 The ECO rounds now route only the nets that they changed. Their incremental
 routes had crashed in route trials 6 and 13 because each round extracted
@@ -101,8 +102,7 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 
 Open:
 
-- A signed-off layout of the current RTL. Route trial 19 had not reached
-  the ECO when these figures were read (see above). The repair stage for the
+- A signed-off layout of the current RTL (see above). The repair stage for the
   last routing violations has run only on the kit's `gcd` block (route
   trial 18 record), and refuses more than 400 violations with no fallback
   (review row R4). After the clock tree the current RTL stands at 65%
@@ -147,7 +147,9 @@ Open:
 - The slew patch keeps nets whose loads lack setup for a buffer (route
   trial 14: three nets from 329 to 345 ps), and leaves them to the
   threshold-voltage stage's flavour swaps (review row S9).
-- Review row P5 (no macro check in the age array's row lookup) stays open.
+- Review row P5 is made in part: every fixed cell of the two bit arrays is
+  checked against the macros and the core, but the age array's row lookup
+  and the counts of fixed gates are not checked.
 - One mutant survives: an inverted write clock on one leaf-table macro. The
   macro then writes half a cycle early with the same inputs, and no read of
   the array can tell, so no zero-delay simulation shows it at the ports. A
