@@ -24,6 +24,25 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 set_routing_resources route
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
+# On a routed block the global router counts the detailed wires as they lie, so the layer margins
+# that keep room for the detailed router would count that room a second time. Route trial 22's
+# setup round, with the margins, routed 1,954 nets again and took some of them on long detours
+# (net11504 from 43 to 188 um of wire, and its path from -46 to -149 ps at SS). Without the
+# margins, the global routes of the same round (a script outside the repository, not kept) stayed
+# near the first global route's (net11504: 108 um of guides, against 77 before the round and 329
+# with the margins). The whole-block route keeps the margins.
+if {!$reroute} {
+  set_global_routing_layer_adjustment M2-M7 0
+}
+# The kit's R, L and SL cells of one name have the same outline and pins (their LEF differs only in
+# the threshold-voltage layer), so a swap of flavour alone neither moves a cell nor routes its nets
+# again. Route trial 22's setup round swapped 684 cells so and routed their nets again; without
+# those, the same round routes 406 nets again, and net11504's guides stay at 76 um even with the
+# margins.
+proc base_master {name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $name {}
+}
 
 file delete $reports/eco_${kind}_timing.txt $reports/eco_${kind}_drc.rpt $flow_dir/eco_$kind.spef \
   $flow_dir/eco_$kind.done [file rootname $output]_drc.odb
@@ -80,7 +99,6 @@ if {$kind eq "setup"} {
   }
 }
 
-set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
 if {!$reroute} {
   global_route -start_incremental
 }
@@ -110,7 +128,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[base_master [lindex [dict get $before $name] 0]] ne [base_master [[$inst getMaster] getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -137,7 +155,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    if {[base_master $master] eq [base_master [[$inst getMaster] getName]] && $location eq [$inst getLocation]} continue
   }
   incr changed
   foreach iterm [$inst getITerms] {
