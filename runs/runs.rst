@@ -379,6 +379,15 @@ utilization of the core.
      - 0 (placement)
      -
      - 91,315 cells (tree)
+   * - route trial 22 (placement 19), ``make signoff``
+     - d6befa1 (flow of f680ac4)
+     - ECO hold round's repair, stopped by hand (setup round at -149.15 ps on detours)
+     - -27.92 (placement); +3.86 (global route); -47.36 (extracted, before the ECO); -149.15 (after the setup round)
+     - -764 (placement); -1,857.6 (extracted, before the ECO)
+     - -10.86 (placement); +3.16 (global route); -6.59 (extracted, FF)
+     - 0 (placement; global route)
+     - 0 (router, round 11); 399 (hold round's incremental route)
+     - 93,192 cells, 65% (global route)
 
 RTL freeze
 ----------
@@ -468,6 +477,9 @@ Records
 - `route_trial_21.rst`: route trial 21, the arrays spread (placement 19),
   ended with the session in its global-route stage, with its density against
   route trial 20's
+- `route_trial_22.rst`: route trial 22, the first detailed route of the
+  current RTL to finish (clean after 11 rounds), with its setup round's
+  detours and the change to the ECO rounds behind them
 - `stage_timing.rst`: each timing stage's set-up against sign-off's on route
   trial 9's final database, with the constraints read before and after the
   wires
