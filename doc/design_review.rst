@@ -1414,3 +1414,68 @@ commits after it, before the closing run of ``0ca6723``.
      - low
      - Every cell that the repair left alone is locked around it.
      - reading
+
+
+Review of the ECO rounds' flavour swaps and margins
+---------------------------------------------------
+
+Commit ``f8092cc`` changed the ECO rounds after route trial 22's setup round
+lost 102 ps on detours: the incremental global route runs without the layer
+margins, and a flavour-only swap keeps its cell locked and is not counted as
+changed. The change was reviewed from its diff, by a review with no part in
+writing it, while route trial 23 ran it. The review ran small sessions on a
+copy of the kit's ``gcd`` block and no tool on this design. No fix below has
+been made yet; the rows stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The global router is opened for incremental routing before repair,
+       so it sees the flavour swaps: on ``gcd``, 5 cells swapped from R to
+       L under an open incremental route left all 10 of their nets without
+       wires after ``global_route -end_incremental``, and the detailed route
+       laid at least 2 of them differently. The same swaps with no
+       incremental route open kept every wire. The round's count of nets
+       routed again leaves those nets out, and the port-register patch's
+       second round swaps flavours the same way.
+     - high
+     - Open. Swap flavours outside the open incremental route (repair with
+       ``-skip_vt_swap -skip_crit_vt_swap`` and leave the swaps to the
+       threshold-voltage stage), and fail a round in which a net outside its
+       own list lost its wires.
+     - the review's ``gcd`` sessions
+   * - M2
+     - The margins were taken off on global-route guide lengths alone:
+       without the flavour swaps, guides were 15,317.6 um with the margins
+       and 15,269.2 um without. Neither a detailed route nor timing was
+       measured for either part alone, and the hold round now also routes
+       without them.
+     - medium
+     - Open. Measure each part alone on route trial 22's routed database.
+     - route trial 22 record
+   * - M3
+     - The layer margins set in the round are written with its database, so
+       eco_setup.odb, eco.odb and the violation databases carry zero
+       margins. Every later stage that routes sets its margins first.
+     - low
+     - Open. Set the route margins again before the database is written.
+     - the review's ``gcd`` sessions
+   * - M4
+     - The first comment on the change said that a flavour swap routes no
+       net again, which row M1 disproves.
+     - low
+     - The comment now says what the router does.
+     - this table
+   * - M5
+     - The round's report no longer counts flavour swaps among its changed
+       cells, nor the nets that the global router cleared.
+     - low
+     - Open. Report both.
+     - reading

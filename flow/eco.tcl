@@ -25,21 +25,16 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 set_routing_resources route
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
-# On a routed block the global router counts the detailed wires as they lie, so the layer margins
-# that keep room for the detailed router would count that room a second time. Route trial 22's
-# setup round, with the margins, routed 1,954 nets again and took some of them on long detours
-# (net11504 from 43 to 188 um of wire, and its path from -46 to -149 ps at SS). Without the
-# margins, the global routes of the same round (a script outside the repository, not kept) stayed
-# near the first global route's (net11504: 108 um of guides, against 77 before the round and 329
-# with the margins). The whole-block route keeps the margins.
+# The incremental global route runs without the layer margins, and a cell whose master changed
+# in threshold-voltage flavour alone (the kit's R, L and SL cells of one name share outline and
+# pins) stays locked and is not counted as changed. Route trial 22's setup round, with neither,
+# took detours that cost 102 ps at SS; route trial 23's, with both, ended at -0.11 ps (run
+# records). The global router still sees the swaps, so the nets of swapped cells lose their wires
+# in global_route -end_incremental and are routed again on their old guides; the report below does
+# not count them. The margins set here are written with the database.
 if {!$reroute} {
   set_global_routing_layer_adjustment M2-M7 0
 }
-# The kit's R, L and SL cells of one name have the same outline and pins (their LEF differs only in
-# the threshold-voltage layer), so a swap of flavour alone neither moves a cell nor routes its nets
-# again. Route trial 22's setup round swapped 684 cells so and routed their nets again; without
-# those, the same round routes 406 nets again, and net11504's guides stay at 76 um even with the
-# margins.
 proc base_master {name} {
   regsub {_ASAP7_75t_(R|L|SL)$} $name {}
 }

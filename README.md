@@ -32,25 +32,35 @@ logic cells, 58.2% of the frozen core, and 65% after the clock tree.
 
 **The current RTL has no signed-off layout and no hand-off views.** The last
 finished layout is release 1.1's (`0cd27fd`, RTL `f3454d0`), which still has
-both decision faults. Of the current RTL's closing runs, route trial 19
-(`0ca6723`) ended with the session in its detailed route at 2,998
-violations after round 4 of 20, nearly all in the changed-bit array and in
-one column of the age array; its global-route stage had ended with no
-overflow at -20.72 ps of setup and -15.88 ps of hold (worst of SS and FF,
-global-route wires). Commit `3e0f37c` spreads both bit arrays (placement
-19): in 10 um bins after the tree, 16 bins at 80% or more and the densest
-at 90.2%, against route trial 20's 28 and 95.8% on the earlier layout.
-Route trial 21 of that commit ended with the session in its global-route
-stage, so placement 19 has not yet been shown to route. Route trial 22,
-`make signoff THREADS=12 SIGNOFF_ARGS=--record` of `f680ac4` (the same flow)
-from an empty build folder, had not finished when this was written.
+both decision faults. Commit `3e0f37c` spreads both bit arrays (placement
+19), and with it the current RTL routes: route trial 22 (`make signoff
+THREADS=12 SIGNOFF_ARGS=--record` of `f680ac4` from an empty build folder)
+ended its global route with no overflow at +3.86 ps of setup and +3.16 ps of
+hold (worst of SS and FF, global-route wires), and its detailed route with
+no violation after 11 of 20 rounds, in 48 minutes (route trial 19, on the
+earlier array layout, stood at 2,998 violations after round 4). On the
+extracted wires of that route, setup stood at -47.36 ps at SS and hold at
+-6.59 ps at FF. Its ECO setup round then lost 102 ps on detours of its
+incremental route, so it was stopped; commit `f8092cc` keeps flavour swaps
+in place with their wires and routes the ECO rounds without the layer
+margins. Route trial 23 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
+`f8092cc`, from route trial 22's build folder, whose stamps kept every stage
+up to the detailed route) brought the setup round to -0.11 ps at SS on its
+extracted wires (406 nets routed again, clean after 8 rounds). Route trial
+23 was in its ECO hold round when these figures were read, so the hold
+round, the patches, sign-off and the views of the current RTL have no
+result yet.
 
 The ECO rounds now route only the nets that they changed. Their incremental
 routes had crashed in route trials 6 and 13 because each round extracted
 its wires in its own session, which rewrites every net's wire (review row
 I9, run record of route trial 18); they now read the SPEF of the stage
 before. The last violations of the detailed route go to a repair stage
-(`flow/drc_repair.tcl`). Neither has yet run on this design.
+(`flow/drc_repair.tcl`). Route trial 22's detailed route left none, so that
+stage has run on this design only on the 399 violations that route trial
+22's hold round left (the run was stopped in it, with 5,505 nets, 387 of
+them clock nets, routed again in its first round); the setup round's
+incremental route has run in route trials 22 and 23.
 
 Route trial 14, the last closing run of the RTL before the repair
 (`e489041`), passed 27 sign-off checks and failed the clock check on six
@@ -102,13 +112,13 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 
 Open:
 
-- A signed-off layout of the current RTL (see above). The repair stage for the
-  last routing violations has run only on the kit's `gcd` block (route
-  trial 18 record), and refuses more than 400 violations with no fallback
-  (review row R4). After the clock tree the current RTL stands at 65%
-  utilization against the frozen RTL's 58%, with 18% more wire, and its
-  detailed route needs far more rounds (route trial 15: 48,556 violations
-  after the first pass, 1 left after 48 rounds).
+- A signed-off layout of the current RTL (see above). The repair stage for
+  the last routing violations refuses more than 400 violations with no
+  fallback (review row R4). Route trial 22's hold round, with the layer
+  margins, stayed at 399 violations from its round 7 to its round 20; the
+  hold round without them had not yet run when these figures were read.
+  After the clock tree the current RTL stands at 65% utilization against
+  the frozen RTL's 58%.
 - Release 1.2. The flavour-only port-register patch, which takes out the
   cause of route trial 14's clock-slew miss, has not yet run in a closing
   run.
