@@ -1424,8 +1424,8 @@ lost 102 ps on detours: the incremental global route runs without the layer
 margins, and a flavour-only swap keeps its cell locked and is not counted as
 changed. The change was reviewed from its diff, by a review with no part in
 writing it, while route trial 23 ran it. The review ran small sessions on a
-copy of the kit's ``gcd`` block and no tool on this design. No fix below has
-been made yet; the rows stay open.
+copy of the kit's ``gcd`` block and no tool on this design. Only row M4 is
+made; the other rows stay open.
 
 .. list-table::
    :header-rows: 1

@@ -41,9 +41,10 @@ no violation after 11 of 20 rounds, in 48 minutes (route trial 19, on the
 earlier array layout, stood at 2,998 violations after round 4). On the
 extracted wires of that route, setup stood at -47.36 ps at SS and hold at
 -6.59 ps at FF. Its ECO setup round then lost 102 ps on detours of its
-incremental route, so it was stopped; commit `f8092cc` keeps flavour swaps
-in place with their wires and routes the ECO rounds without the layer
-margins. Route trial 23 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
+incremental route, so it was stopped; commit `f8092cc` keeps cells swapped
+in flavour alone locked and routes the ECO rounds without the layer margins
+(review rows M1 to M5: the nets of those cells are still routed again, on
+their old guides). Route trial 23 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
 `f8092cc`, from route trial 22's build folder, whose stamps kept every stage
 up to the detailed route) brought the setup round to -0.11 ps at SS on its
 extracted wires (406 nets routed again, clean after 8 rounds). Route trial
