@@ -388,6 +388,15 @@ utilization of the core.
      - 0 (placement; global route)
      - 0 (router, round 11); 399 (hold round's incremental route)
      - 93,192 cells, 65% (global route)
+   * - route trial 23 (placement 19), ``make signoff``
+     - d6befa1 (flow of f8092cc, stages to the detailed route from route trial 22)
+     - ECO hold round, in progress
+     - -0.11 (after the setup round, extracted)
+     - -0.11 (after the setup round, extracted)
+     - -6.66 (before the hold round, FF)
+     - 0 (route trial 22's global route)
+     - 0 (setup round's route, round 7)
+     -
 
 RTL freeze
 ----------
@@ -480,6 +489,8 @@ Records
 - `route_trial_22.rst`: route trial 22, the first detailed route of the
   current RTL to finish (clean after 11 rounds), with its setup round's
   detours and the change to the ECO rounds behind them
+- `route_trial_23.rst`: route trial 23, route trial 22's routed database
+  through the changed ECO rounds
 - `stage_timing.rst`: each timing stage's set-up against sign-off's on route
   trial 9's final database, with the constraints read before and after the
   wires
