@@ -28,6 +28,19 @@ ECO hold round
 --------------
 
 The hold round read -6.66 ps at FF and put in 871 hold buffers for its 8 ps
-margin (route trial 22: 399 from -7.27 ps), then routed 1,891 nets again.
-The run was in that route when this record was written; its later stages
-have no figures here.
+margin (route trial 22: 399 from -7.27 ps), then routed 1,891 nets again,
+without the layer margins. Its incremental detailed route (18 minutes)
+stayed at 412 violations from its round 8 to its round 20 (1,898, 412,
+2,320, 827, 765, 426, 418, 414, 412, ...): 198 shorts, 126 end-of-line
+keep-outs, 53 metal spacings, 22 end-of-line spacings, 11 cut spacings and
+2 cut shorts, 244 of them on M2, 33 against a supply net, and 242 with a
+net of the round's new buffers. They lie one or two together all over the
+block, most thickly in its west third (``route_trial_23_hold_violations.png``,
+drawn over the placement, which does not show the new buffers). Route trial
+22's hold round, with the margins, had stopped at 399 in the same way, so
+the margins are not the cause.
+
+The repair stage refused the 412 violations, as more than a repair of the
+last ones should take (review row R4), and ``make`` stopped at ``eco.odb``,
+5 h 56 min after route trial 22 began (1 h 33 min of route trial 23). No
+patch, sign-off or view of this run exists.

@@ -390,12 +390,12 @@ utilization of the core.
      - 93,192 cells, 65% (global route)
    * - route trial 23 (placement 19), ``make signoff``
      - d6befa1 (flow of f8092cc, stages to the detailed route from route trial 22)
-     - ECO hold round, in progress
+     - ECO hold round, failed (412 violations, refused by the repair stage)
      - -0.11 (after the setup round, extracted)
      - -0.11 (after the setup round, extracted)
      - -6.66 (before the hold round, FF)
      - 0 (route trial 22's global route)
-     - 0 (setup round's route, round 7)
+     - 0 (setup round's route, round 7); 412 (hold round's route)
      -
 
 RTL freeze
