@@ -47,10 +47,12 @@ in flavour alone locked and routes the ECO rounds without the layer margins
 their old guides). Route trial 23 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
 `f8092cc`, from route trial 22's build folder, whose stamps kept every stage
 up to the detailed route) brought the setup round to -0.11 ps at SS on its
-extracted wires (406 nets routed again, clean after 8 rounds). Route trial
-23 was in its ECO hold round when these figures were read, so the hold
-round, the patches, sign-off and the views of the current RTL have no
-result yet.
+extracted wires (406 nets routed again, clean after 8 rounds). Its hold
+round put in 871 buffers and its incremental route stayed at 412
+violations from round 8 to round 20 (route trial 22's, with the margins, at
+399), which the repair stage refuses (over 400, review row R4), so route
+trial 23 stopped there. The patches, sign-off and the views of the current
+RTL have no result yet.
 
 The ECO rounds now route only the nets that they changed. Their incremental
 routes had crashed in route trials 6 and 13 because each round extracted
@@ -101,8 +103,8 @@ the RTL, the interface, the model and the bench, with its review; its layout
 is open. Release 1.1 gave SIGNOFF PASS with `make signoff` from an empty
 build folder, and its hand-off views and their checks passed, but it is not
 signed off, because the own port-skew check failed on it. CI passes within
-20 minutes (730 s for `b62784f` on a fresh clone with an empty HOME, beside
-route trial 15's detailed route on 12 threads).
+20 minutes (595 s for `c71781f` on a fresh clone with an empty HOME on a new
+machine, beside route trial 22's global-route stage on 12 threads).
 
 RTL freeze: the RTL was frozen at `f3454d0`, and changed from `ebbffbe`
 for the two decision faults, with the outline kept. The outline that the
@@ -115,9 +117,10 @@ Open:
 
 - A signed-off layout of the current RTL (see above). The repair stage for
   the last routing violations refuses more than 400 violations with no
-  fallback (review row R4). Route trial 22's hold round, with the layer
-  margins, stayed at 399 violations from its round 7 to its round 20; the
-  hold round without them had not yet run when these figures were read.
+  fallback (review row R4). The ECO hold round's incremental route stalls
+  at about 400 violations with or without the layer margins (route trials
+  22 and 23), spread over the block. After the clock tree the current RTL
+  stands at 65% utilization against the frozen RTL's 58%.
   After the clock tree the current RTL stands at 65% utilization against
   the frozen RTL's 58%.
 - Release 1.2. The flavour-only port-register patch, which takes out the
