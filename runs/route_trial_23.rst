@@ -44,3 +44,19 @@ The repair stage refused the 412 violations, as more than a repair of the
 last ones should take (review row R4), and ``make`` stopped at ``eco.odb``,
 5 h 56 min after route trial 22 began (1 h 33 min of route trial 23). No
 patch, sign-off or view of this run exists.
+
+The repair stage without its limit
+----------------------------------
+
+``flow/drc_repair.tcl`` was then run by hand on the hold round's violation
+database, in a scratch folder outside the build folder, from a copy whose
+only change was a limit of 100,000 violations in place of 400 (not kept;
+12 threads, fast corner, as the make file runs it). Its first round, with
+a halo of 0.5 um, routed 5,906 nets again, 418 of them clock nets, and its
+detailed route came down from 27,721 violations to none in 9 rounds, 46
+minutes in all. On that database's extracted wires hold stood at +2.55 ps
+at FF, and setup at -4.56 ps at SS (TNS -8.40 ps,
+``u_leaf_tables.leaf_table[0].forward_data3[0][14]/D``), read in a separate
+session with the func constraints. The clock nets routed again were not
+timed against the tree here. None of this is in the build folder, and no
+later stage ran on it.

@@ -119,7 +119,10 @@ Open:
   the last routing violations refuses more than 400 violations with no
   fallback (review row R4). The ECO hold round's incremental route stalls
   at about 400 violations with or without the layer margins (route trials
-  22 and 23), spread over the block. After the clock tree the current RTL
+  22 and 23), spread over the block. A copy of the repair stage without its
+  limit, run by hand on route trial 23's 412 (run record), cleared them in
+  one round, with 5,906 nets routed again, 418 of them clock nets, and left
+  +2.55 ps of hold at FF and -4.56 ps of setup at SS. After the clock tree the current RTL
   stands at 65% utilization against the frozen RTL's 58%.
   After the clock tree the current RTL stands at 65% utilization against
   the frozen RTL's 58%.
