@@ -1,10 +1,12 @@
-# last routing violations of a routed database
-# the whole-block route of the repaired RTL can end with a few violations that its last rounds no
-# longer move (route trial 15: 3 from round 28 to 41, 1 after 48). Each round here takes the wires
-# off the nets named by a violation and off every net with a pin within the halo round it, and
-# routes those nets again with the rest kept. The halo grows from round to round. From the third
-# round the cells at each violation also get two sites of padding and are legalized with every
-# other cell locked, since a pin next to a supply via can have no clean access where it stands.
+# routing violations that a route leaves
+# Each round takes the wires off the nets named by a violation and off every net, clock nets
+# included, with a pin within the halo round it, and routes those nets again with the rest kept.
+# The halo grows from round to round. From the third round the cells at each violation also get
+# two sites of padding and are legalized with every other cell locked, since a pin next to a supply
+# via can have no clean access where it stands. The stage takes any number of violations, and
+# fails when violations remain after its last round. The clock nets that it routes again are timed
+# by the stages after it: the port-register patch balances the port registers' leaves on the new
+# wires, and the hold patch's checks and sign-off judge hold, setup, slew and skew.
 source flow/setup.tcl
 set input $::env(REPAIR_IN)
 set violations_in $::env(REPAIR_DRC)
@@ -59,9 +61,6 @@ set violations [read_violations $violations_in]
 utl::report "[llength $violations] violations in $violations_in"
 if {[llength $violations] == 0} {
   error "no violations to repair in $violations_in"
-}
-if {[llength $violations] > 400} {
-  error "[llength $violations] violations are more than a repair of the last ones should take"
 }
 
 # cells by 10 um bin, so that each violation looks only at the cells near it

@@ -27,11 +27,10 @@ set_routing_resources route
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
 # The incremental global route runs without the layer margins, and a cell whose master changed
 # in threshold-voltage flavour alone (the kit's R, L and SL cells of one name share outline and
-# pins) stays locked and is not counted as changed. Route trial 22's setup round, with neither,
-# took detours that cost 102 ps at SS; route trial 23's, with both, ended at -0.11 ps (run
-# records). The global router still sees the swaps, so the nets of swapped cells lose their wires
-# in global_route -end_incremental and are routed again on their old guides; the report below does
-# not count them. The margins set here are written with the database.
+# pins) stays locked and is not counted among the changed cells. The global router still sees the
+# swaps, so the nets of swapped cells lose their wires in global_route -end_incremental and the
+# detailed route lays them again; the report below counts those nets apart. The route margins are
+# set again before the database is written.
 if {!$reroute} {
   set_global_routing_layer_adjustment M2-M7 0
 }
@@ -146,11 +145,17 @@ foreach net [$block getNets] {
   }
 }
 set changed 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] master location
-    if {[base_master $master] eq [base_master [[$inst getMaster] getName]] && $location eq [$inst getLocation]} continue
+    if {[base_master $master] eq [base_master [[$inst getMaster] getName]] && $location eq [$inst getLocation]} {
+      if {$master ne [[$inst getMaster] getName]} {
+        incr swapped
+      }
+      continue
+    }
   }
   incr changed
   foreach iterm [$inst getITerms] {
@@ -182,12 +187,25 @@ dict for {name net} $touched {
     incr clock_touched
   }
 }
-utl::report "ECO $kind: $changed cells new, resized or moved; $repinned nets with other pins;\
- [dict size $touched] nets to route again, $clock_touched of them clock nets"
+utl::report "ECO $kind: $changed cells new, resized or moved; $swapped cells swapped in flavour alone;\
+ $repinned nets with other pins; [dict size $touched] nets to route again, $clock_touched of them clock nets"
 if {$reroute} {
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/eco_${kind}_congestion.rpt
 } else {
   global_route -end_incremental -allow_congestion
+  # nets outside the list above that the global router left without wires (those of the cells
+  # swapped in flavour alone); the detailed route lays them again
+  set cleared {}
+  set clock_cleared 0
+  foreach net [$block getNets] {
+    if {![routed_net $net] || [$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} continue
+    lappend cleared [$net getName]
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_cleared
+    }
+  }
+  utl::report "ECO $kind: [llength $cleared] more nets left without wires by the global route, $clock_cleared of them\
+ clock nets: [join [lrange [lsort $cleared] 0 19] {, }]"
 }
 # the router can stop on a pin without an access point (DRT-1231), on a net that the round did
 # not touch. The nets of that pin's cell then lose their wires too and the route runs again, at
@@ -232,6 +250,9 @@ proc route_round {drc} {
 # (flow/drc_repair.tcl)
 set route_iterations [expr {$reroute ? 24 : 20}]
 route_round $reports/eco_${kind}_drc.rpt
+if {!$reroute} {
+  set_routing_resources route
+}
 check_placement -verbose
 # every net with two or more pins has wires after the route; in an incremental route a net that
 # got no global route would be left without them
