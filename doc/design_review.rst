@@ -1378,9 +1378,14 @@ commits after it, before the closing run of ``0ca6723``.
      - More violations than the repair stage takes (then 200) end the flow,
        and the stage had never run on a routed database.
      - medium
-     - The stage takes up to 400. It ran on the kit's ``gcd`` block (route
-       trial 18 record). No fallback follows a refusal. Open.
-     - closing run record
+     - The stage takes any number of violations. It fails before its first
+       route when that would take the wires off more than a fifth of the
+       routed nets (a whole-block route then serves better), and when
+       violations remain after its last round. A copy without the limit
+       cleared route trial 23's 412 in one round (5,906 nets routed again,
+       418 of them clock nets), and the guard was seen to fail on a
+       floorplan database with every net listed.
+     - route trial 23 record
    * - R5
      - Rows I3, I5, I8 and I9 and the README did not yet say what the change
        does, and the crash's cause rested on a reproduction with no record.
@@ -1424,8 +1429,8 @@ lost 102 ps on detours: the incremental global route runs without the layer
 margins, and a flavour-only swap keeps its cell locked and is not counted as
 changed. The change was reviewed from its diff, by a review with no part in
 writing it, while route trial 23 ran it. The review ran small sessions on a
-copy of the kit's ``gcd`` block and no tool on this design. Only row M4 is
-made; the other rows stay open.
+copy of the kit's ``gcd`` block and no tool on this design. Rows M3, M4 and
+M5 are made, and row M1 in part; row M2 stays open.
 
 .. list-table::
    :header-rows: 1
@@ -1446,10 +1451,14 @@ made; the other rows stay open.
        routed again leaves those nets out, and the port-register patch's
        second round swaps flavours the same way.
      - high
-     - Open. Swap flavours outside the open incremental route (repair with
-       ``-skip_vt_swap -skip_crit_vt_swap`` and leave the swaps to the
-       threshold-voltage stage), and fail a round in which a net outside its
-       own list lost its wires.
+     - In part. Each round now counts and names the nets outside its own
+       list that the global router left without wires, and the detailed
+       route lays them again. The swaps stay inside the open route, since
+       route trial 23's setup round, which swapped so, routed clean and
+       ended at -0.11 ps at SS; failing such a round would hand it to the
+       whole-block route, which takes hours here. The port-register patch's
+       second round still swaps under an open route, and judges every clock
+       net whose wire changed.
      - the review's ``gcd`` sessions
    * - M2
      - The margins were taken off on global-route guide lengths alone:
@@ -1465,8 +1474,9 @@ made; the other rows stay open.
        eco_setup.odb, eco.odb and the violation databases carry zero
        margins. Every later stage that routes sets its margins first.
      - low
-     - Open. Set the route margins again before the database is written.
-     - the review's ``gcd`` sessions
+     - The round sets the route margins again after its detailed route and
+       before the database is written.
+     - reading
    * - M4
      - The first comment on the change said that a flavour swap routes no
        net again, which row M1 disproves.
@@ -1477,5 +1487,6 @@ made; the other rows stay open.
      - The round's report no longer counts flavour swaps among its changed
        cells, nor the nets that the global router cleared.
      - low
-     - Open. Report both.
+     - The round reports the cells swapped in flavour alone and the nets
+       that the global router cleared outside its list.
      - reading

@@ -3,10 +3,11 @@
 # included, with a pin within the halo round it, and routes those nets again with the rest kept.
 # The halo grows from round to round. From the third round the cells at each violation also get
 # two sites of padding and are legalized with every other cell locked, since a pin next to a supply
-# via can have no clean access where it stands. The stage takes any number of violations, and
-# fails when violations remain after its last round. The clock nets that it routes again are timed
-# by the stages after it: the port-register patch balances the port registers' leaves on the new
-# wires, and the hold patch's checks and sign-off judge hold, setup, slew and skew.
+# via can have no clean access where it stands. The stage fails when violations remain after its
+# last round, and before its first route when that would take the wires off more than a fifth of
+# the routed nets, since a whole-block route then serves better. The clock nets that it routes
+# again are timed by the stages after it: the port-register patch balances the port registers'
+# leaves on the new wires, and the hold patch's checks and sign-off judge hold, setup, slew and skew.
 source flow/setup.tcl
 set input $::env(REPAIR_IN)
 set violations_in $::env(REPAIR_DRC)
@@ -93,6 +94,13 @@ proc cells_in {x1 y1 x2 y2} {
     }
   }
   return [dict keys $found]
+}
+
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr routed_nets
+  }
 }
 
 set halos {0.5 1.0 2.0 4.0}
@@ -208,6 +216,9 @@ foreach halo $halos {
     utl::report "round $round: $moved of [llength $movers] cells at the violations moved"
   }
 
+  if {$round == 1 && [dict size $touched] > $routed_nets / 5} {
+    error "the first round would route [dict size $touched] of $routed_nets nets again"
+  }
   set clocks 0
   dict for {name net} $touched {
     if {[$net getSigType] eq "CLOCK"} {

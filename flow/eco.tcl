@@ -27,10 +27,11 @@ set_routing_resources route
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
 # The incremental global route runs without the layer margins, and a cell whose master changed
 # in threshold-voltage flavour alone (the kit's R, L and SL cells of one name share outline and
-# pins) stays locked and is not counted among the changed cells. The global router still sees the
-# swaps, so the nets of swapped cells lose their wires in global_route -end_incremental and the
-# detailed route lays them again; the report below counts those nets apart. The route margins are
-# set again before the database is written.
+# pins) stays locked and is not counted among the changed cells. Route trial 22's setup round, with
+# neither, lost 102 ps at SS on detours; route trial 23's, with both, ended at -0.11 ps. The global
+# router still sees the swaps, so the nets of swapped cells lose their wires in global_route
+# -end_incremental and the detailed route lays them again; the report below counts those nets
+# apart. The route margins are set again before the database is written.
 if {!$reroute} {
   set_global_routing_layer_adjustment M2-M7 0
 }
@@ -193,8 +194,8 @@ if {$reroute} {
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/eco_${kind}_congestion.rpt
 } else {
   global_route -end_incremental -allow_congestion
-  # nets outside the list above that the global router left without wires (those of the cells
-  # swapped in flavour alone); the detailed route lays them again
+  # nets outside the list above that the global router left without wires (mostly those of the
+  # cells swapped in flavour alone); the detailed route lays them again
   set cleared {}
   set clock_cleared 0
   foreach net [$block getNets] {
@@ -205,7 +206,10 @@ if {$reroute} {
     }
   }
   utl::report "ECO $kind: [llength $cleared] more nets left without wires by the global route, $clock_cleared of them\
- clock nets: [join [lrange [lsort $cleared] 0 19] {, }]"
+ clock nets"
+  if {[llength $cleared]} {
+    utl::report "the first of them: [join [lrange [lsort $cleared] 0 19] {, }]"
+  }
 }
 # the router can stop on a pin without an access point (DRT-1231), on a net that the round did
 # not touch. The nets of that pin's cell then lose their wires too and the route runs again, at

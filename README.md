@@ -43,16 +43,17 @@ extracted wires of that route, setup stood at -47.36 ps at SS and hold at
 -6.59 ps at FF. Its ECO setup round then lost 102 ps on detours of its
 incremental route, so it was stopped; commit `f8092cc` keeps cells swapped
 in flavour alone locked and routes the ECO rounds without the layer margins
-(review rows M1 to M5: the nets of those cells are still routed again, on
-their old guides). Route trial 23 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
+(review rows M1 to M5: the global router still clears the nets of those
+cells, and the rounds now count them). Route trial 23 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
 `f8092cc`, from route trial 22's build folder, whose stamps kept every stage
 up to the detailed route) brought the setup round to -0.11 ps at SS on its
 extracted wires (406 nets routed again, clean after 8 rounds). Its hold
 round put in 871 buffers and its incremental route stayed at 412
 violations from round 8 to round 20 (route trial 22's, with the margins, at
-399), which the repair stage refuses (over 400, review row R4), so route
-trial 23 stopped there. The patches, sign-off and the views of the current
-RTL have no result yet.
+399), which the repair stage then refused (over 400), so route trial 23
+stopped there. The repair stage now takes any number of violations (review
+row R4). The patches, sign-off and the views of the current RTL have no
+result yet.
 
 The ECO rounds now route only the nets that they changed. Their incremental
 routes had crashed in route trials 6 and 13 because each round extracted
@@ -115,17 +116,15 @@ standard cells and 3,183.5 um2 of macros over 0.52, as 1.5:1) is a die of
 
 Open:
 
-- A signed-off layout of the current RTL (see above). The repair stage for
-  the last routing violations refuses more than 400 violations with no
-  fallback (review row R4). The ECO hold round's incremental route stalls
-  at about 400 violations with or without the layer margins (route trials
-  22 and 23), spread over the block. A copy of the repair stage without its
-  limit, run by hand on route trial 23's 412 (run record), cleared them in
-  one round, with 5,906 nets routed again, 418 of them clock nets, and left
-  +2.55 ps of hold at FF and -4.56 ps of setup at SS. After the clock tree the current RTL
-  stands at 65% utilization against the frozen RTL's 58%.
-  After the clock tree the current RTL stands at 65% utilization against
-  the frozen RTL's 58%.
+- A signed-off layout of the current RTL (see above). The ECO hold round's
+  incremental route stalls at about 400 violations with or without the
+  layer margins (route trials 22 and 23), spread over the block, and the
+  cause is not known. The repair stage takes them: a copy without its old
+  limit of 400, run by hand on route trial 23's 412 (run record), cleared
+  them in one round, with 5,906 nets routed again, 418 of them clock nets,
+  and left +2.55 ps of hold at FF and -4.56 ps of setup at SS. After the
+  clock tree the current RTL stands at 65% utilization against the frozen
+  RTL's 58%.
 - Release 1.2. The flavour-only port-register patch, which takes out the
   cause of route trial 14's clock-slew miss, has not yet run in a closing
   run.
