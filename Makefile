@@ -146,11 +146,11 @@ $(FLOW_DIR)/route_dr.odb: $(STAMP_DIR)/route
 
 # repair of the last routing violations
 # the repair stage routes the nets round each violation again (flow/drc_repair.tcl); $(1) is the
-# routed database, $(2) its violation report, $(3) the database to write, $(4) its SPEF and $(5)
-# the corner
+# routed database, $(2) its violation report, $(3) the database to write, $(4) its SPEF, $(5)
+# the corner and $(6) 1 where clock nets that no violation names keep their wires
 define drc_repair
 echo "violations left in $(1); the repair stage routes their nets again"; \
-REPAIR_IN=$(1) REPAIR_DRC=$(2) REPAIR_OUT=$(3) REPAIR_SPEF_OUT=$(4) CORNERS=$(5) \
+REPAIR_IN=$(1) REPAIR_DRC=$(2) REPAIR_OUT=$(3) REPAIR_SPEF_OUT=$(4) CORNERS=$(5) REPAIR_KEEP_CLOCKS=$(6) \
   $(call openroad,flow/drc_repair.tcl,$(notdir $(basename $(3)))_repair)
 endef
 
@@ -212,14 +212,18 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco_hold
 	$(call eco_round,hold,$(FLOW_DIR)/eco_setup.odb,$(FLOW_DIR)/eco_setup.spef,$@,fast)
 
 # nets that the hold round's route left over the slew limit at SS (or near it, behind a driver that
-# can't change flavour), split behind buffers, with only the new nets routed
-$(STAMP_DIR)/slew_patch: flow/slew_patch.tcl flow/clock_wires.tcl flow/setup.tcl constraints/leaf_lb_func.sdc \
+# can't change flavour), split behind buffers, with only the new nets routed. Violations that
+# its route leaves go to the repair stage.
+$(STAMP_DIR)/slew_patch: flow/slew_patch.tcl flow/drc_repair.tcl flow/clock_wires.tcl flow/setup.tcl constraints/leaf_lb_func.sdc \
   $(FLOW_DIR)/eco.odb FORCE
 	+@$(call stamp,THREADS)
 
 $(FLOW_DIR)/slew_patch.odb: $(STAMP_DIR)/slew_patch
-	CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco.odb PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef PATCH_OUT=$@ \
-	  PATCH_SPEF_OUT=$(FLOW_DIR)/slew_patch.spef $(call openroad,flow/slew_patch.tcl,slew_patch)
+	rm -f $(FLOW_DIR)/slew_patch_drc.odb
+	( CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco.odb PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef PATCH_OUT=$@ \
+	  PATCH_SPEF_OUT=$(FLOW_DIR)/slew_patch.spef $(call openroad,flow/slew_patch.tcl,slew_patch) ) || { \
+	  test -s $(FLOW_DIR)/slew_patch_drc.odb || exit 1; \
+	  $(call drc_repair,$(FLOW_DIR)/slew_patch_drc.odb,$(FLOW_DIR)/reports/slew_patch_drc.rpt,$@,$(FLOW_DIR)/slew_patch.spef,slow,0); }
 
 # the port-register leaves, balanced again on the extracted wires of the slew patch by flavour
 # swaps, which change no wire, and by whole delay buffers only where those leave too wide a spread
@@ -267,8 +271,9 @@ $(FLOW_DIR)/eco_vt_hold.odb: $(STAMP_DIR)/eco_vt_hold
 # the hold misses that no flavour change mends get delay buffers ahead of their endpoints, and
 # only the new nets are routed: the fast corner lists the endpoints under 3 ps in each mode, the
 # slow corner buffers those whose setup allows it, and each mode is then checked at every corner
-# against the clock wires recorded before the route
-$(STAMP_DIR)/hold_patch: flow/eco_hold_patch.tcl flow/clock_wires.tcl flow/setup.tcl constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc \
+# against the clock wires recorded before the route. Violations that its route leaves go to the
+# repair stage, with the clock wires kept.
+$(STAMP_DIR)/hold_patch: flow/eco_hold_patch.tcl flow/drc_repair.tcl flow/clock_wires.tcl flow/setup.tcl constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc \
   $(FLOW_DIR)/eco_vt_hold.odb FORCE
 	+@$(call stamp,THREADS HOLD_PATCH_CHECKS)
 
@@ -284,10 +289,13 @@ $(FLOW_DIR)/hold_patch.odb: $(STAMP_DIR)/hold_patch
 	    HOLD_PATCH_ARRIVALS=$(HOLD_PATCH_ARRIVALS) \
 	    $(call openroad,flow/eco_hold_patch.tcl,hold_patch_find_$$mode) || exit 1; \
 	done
-	HOLD_PATCH_STEP=insert HOLD_PATCH_MODE=func CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco_vt_hold.odb \
+	rm -f $(FLOW_DIR)/hold_patch_drc.odb
+	( HOLD_PATCH_STEP=insert HOLD_PATCH_MODE=func CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco_vt_hold.odb \
 	  PATCH_SPEF=$(FLOW_DIR)/port_patch.spef HOLD_PATCH_CLOCKS=$(HOLD_PATCH_CLOCKS) HOLD_PATCH_ARRIVALS=$(HOLD_PATCH_ARRIVALS) \
 	  HOLD_PATCH_LIST="$(foreach mode,$(HOLD_PATCH_MODES),$(FLOW_DIR)/hold_patch_endpoints_$(mode).txt)" \
-	  PATCH_OUT=$@ PATCH_SPEF_OUT=$(FLOW_DIR)/hold_patch.spef $(call openroad,flow/eco_hold_patch.tcl,hold_patch_insert)
+	  PATCH_OUT=$@ PATCH_SPEF_OUT=$(FLOW_DIR)/hold_patch.spef $(call openroad,flow/eco_hold_patch.tcl,hold_patch_insert) ) || { \
+	  test -s $(FLOW_DIR)/hold_patch_drc.odb || exit 1; \
+	  $(call drc_repair,$(FLOW_DIR)/hold_patch_drc.odb,$(FLOW_DIR)/reports/hold_patch_drc.rpt,$@,$(FLOW_DIR)/hold_patch.spef,slow,1); }
 	failed=0; for check in $(HOLD_PATCH_CHECKS); do \
 	  mode=$${check%%:*}; corner=$${check#*:}; \
 	  ( HOLD_PATCH_STEP=check HOLD_PATCH_MODE=$$mode CORNERS=$$corner PATCH_IN=$@ PATCH_SPEF=$(FLOW_DIR)/hold_patch.spef \

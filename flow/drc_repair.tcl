@@ -8,11 +8,14 @@
 # the routed nets, since a whole-block route then serves better. The clock nets that it routes
 # again are timed by the stages after it: the port-register patch balances the port registers'
 # leaves on the new wires, and the hold patch's checks and sign-off judge hold, setup, slew and skew.
+# REPAIR_KEEP_CLOCKS=1 keeps the wires of every clock net that no violation names, and leaves the
+# cells with a clock pin in place, for the hold patch, whose checks fail on a changed clock wire.
 source flow/setup.tcl
 set input $::env(REPAIR_IN)
 set violations_in $::env(REPAIR_DRC)
 set output $::env(REPAIR_OUT)
 set stage [file rootname [file tail $output]]
+set keep_clocks [expr {[info exists ::env(REPAIR_KEEP_CLOCKS)] && $::env(REPAIR_KEEP_CLOCKS) eq "1"}]
 load_design $input
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -96,6 +99,20 @@ proc cells_in {x1 y1 x2 y2} {
   return [dict keys $found]
 }
 
+# net types that a halo or a named cell adds to a round
+proc routed_types {} {
+  expr {$::keep_clocks ? {SIGNAL} : {SIGNAL CLOCK}}
+}
+proc has_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set routed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -122,7 +139,7 @@ foreach halo $halos {
         if {$inst eq "NULL"} continue
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          if {$net ne "NULL" && [$net getSigType] in [routed_types]} {
             dict set touched [$net getName] $net
           }
         }
@@ -146,7 +163,7 @@ foreach halo $halos {
   foreach inst [dict keys $halo_cells] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      if {$net ne "NULL" && [$net getSigType] in [routed_types]} {
         dict set touched [$net getName] $net
       }
     }
@@ -164,6 +181,7 @@ foreach halo $halos {
       set vy2 [expr {round($y2 * $dbu) + $margin}]
       foreach inst [cells_in $vx1 $vy1 $vx2 $vy2] {
         if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+        if {$keep_clocks && [has_clock_net $inst]} continue
         lappend movers $inst
       }
     }
