@@ -147,7 +147,7 @@ $(FLOW_DIR)/route_dr.odb: $(STAMP_DIR)/route
 # repair of the last routing violations
 # the repair stage routes the nets round each violation again (flow/drc_repair.tcl); $(1) is the
 # routed database, $(2) its violation report, $(3) the database to write, $(4) its SPEF, $(5)
-# the corner and $(6) 1 where clock nets that no violation names keep their wires
+# the corner and $(6) a record of clock nets whose wires no halo takes off
 define drc_repair
 echo "violations left in $(1); the repair stage routes their nets again"; \
 REPAIR_IN=$(1) REPAIR_DRC=$(2) REPAIR_OUT=$(3) REPAIR_SPEF_OUT=$(4) CORNERS=$(5) REPAIR_KEEP_CLOCKS=$(6) \
@@ -223,7 +223,7 @@ $(FLOW_DIR)/slew_patch.odb: $(STAMP_DIR)/slew_patch
 	( CORNERS=slow PATCH_IN=$(FLOW_DIR)/eco.odb PATCH_SPEF=$(FLOW_DIR)/eco_hold.spef PATCH_OUT=$@ \
 	  PATCH_SPEF_OUT=$(FLOW_DIR)/slew_patch.spef $(call openroad,flow/slew_patch.tcl,slew_patch) ) || { \
 	  test -s $(FLOW_DIR)/slew_patch_drc.odb || exit 1; \
-	  $(call drc_repair,$(FLOW_DIR)/slew_patch_drc.odb,$(FLOW_DIR)/reports/slew_patch_drc.rpt,$@,$(FLOW_DIR)/slew_patch.spef,slow,0); }
+	  $(call drc_repair,$(FLOW_DIR)/slew_patch_drc.odb,$(FLOW_DIR)/reports/slew_patch_drc.rpt,$@,$(FLOW_DIR)/slew_patch.spef,slow,); }
 
 # the port-register leaves, balanced again on the extracted wires of the slew patch by flavour
 # swaps, which change no wire, and by whole delay buffers only where those leave too wide a spread
@@ -272,7 +272,7 @@ $(FLOW_DIR)/eco_vt_hold.odb: $(STAMP_DIR)/eco_vt_hold
 # only the new nets are routed: the fast corner lists the endpoints under 3 ps in each mode, the
 # slow corner buffers those whose setup allows it, and each mode is then checked at every corner
 # against the clock wires recorded before the route. Violations that its route leaves go to the
-# repair stage, with the clock wires kept.
+# repair stage, which takes the wires off no recorded clock net.
 $(STAMP_DIR)/hold_patch: flow/eco_hold_patch.tcl flow/drc_repair.tcl flow/clock_wires.tcl flow/setup.tcl constraints/leaf_lb_func.sdc constraints/leaf_lb_shift.sdc \
   $(FLOW_DIR)/eco_vt_hold.odb FORCE
 	+@$(call stamp,THREADS HOLD_PATCH_CHECKS)
@@ -295,7 +295,7 @@ $(FLOW_DIR)/hold_patch.odb: $(STAMP_DIR)/hold_patch
 	  HOLD_PATCH_LIST="$(foreach mode,$(HOLD_PATCH_MODES),$(FLOW_DIR)/hold_patch_endpoints_$(mode).txt)" \
 	  PATCH_OUT=$@ PATCH_SPEF_OUT=$(FLOW_DIR)/hold_patch.spef $(call openroad,flow/eco_hold_patch.tcl,hold_patch_insert) ) || { \
 	  test -s $(FLOW_DIR)/hold_patch_drc.odb || exit 1; \
-	  $(call drc_repair,$(FLOW_DIR)/hold_patch_drc.odb,$(FLOW_DIR)/reports/hold_patch_drc.rpt,$@,$(FLOW_DIR)/hold_patch.spef,slow,1); }
+	  $(call drc_repair,$(FLOW_DIR)/hold_patch_drc.odb,$(FLOW_DIR)/reports/hold_patch_drc.rpt,$@,$(FLOW_DIR)/hold_patch.spef,slow,$(HOLD_PATCH_CLOCKS)); }
 	failed=0; for check in $(HOLD_PATCH_CHECKS); do \
 	  mode=$${check%%:*}; corner=$${check#*:}; \
 	  ( HOLD_PATCH_STEP=check HOLD_PATCH_MODE=$$mode CORNERS=$$corner PATCH_IN=$@ PATCH_SPEF=$(FLOW_DIR)/hold_patch.spef \

@@ -1490,3 +1490,77 @@ M5 are made, and row M1 in part; row M2 stays open.
      - The round reports the cells swapped in flavour alone and the nets
        that the global router cleared outside its list.
      - reading
+
+
+Review of the repair stage without its limit, and the patches' fallbacks
+------------------------------------------------------------------------
+
+Commits ``4bf2fc9`` to ``23d96e5`` let the repair stage take any number of
+violations, make the ECO rounds count what the global router clears, and
+hand the violations that the slew and hold patches' routes leave to the
+repair stage. Each change was reviewed from its diff, by a review with no
+part in writing it, before it ran on this design. The reviews ran no tool
+on the design; one ran the new recipes in a shell with a stub router. Every
+row below is made in the commit after ``23d96e5``, except row F5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With no limit at all, a whole-block route that leaves thousands of
+       violations (route trial 19: 2,998 after round 4) would go to the
+       repair stage and take the wires off most of the block for hours.
+     - medium
+     - The stage stops before its first route when that would route more
+       than a fifth of the routed nets again. Route trial 23's 412
+       violations took 5,906 nets, about 6%.
+     - seen to fail on a floorplan database with every net listed
+   * - F2
+     - The hold patch's repair kept clock nets by the database's signal
+       type, while the hold patch's checks judge every net that its record
+       lists, which includes nets that the timer traces to a clock pin.
+     - medium
+     - The repair reads the hold patch's own record and keeps exactly the
+       nets that it lists; no cell on one of them moves.
+     - reading, and a session on the placed database with a record of 50
+       nets
+   * - F3
+     - The comments said that the hold patch's repair keeps every clock
+       wire; the detailed route can still redo a clock pin's access beside
+       a net that it routes again.
+     - medium
+     - The comments say what the option does, and that the hold patch's
+       checks catch a redone pin access.
+     - reading
+   * - F4
+     - A violation that names a recorded clock net would still take its
+       wires off, so the checks would fail only after the whole repair.
+     - low
+     - The stage stops before its first route on such a violation.
+     - reading
+   * - F5
+     - A route of the repair stage that stops on a pin without an access
+       point (DRT-1231) ends the stage, where the patches' own routes try
+       again.
+     - low
+     - Open.
+     - reading
+   * - F6
+     - The repair path did not name the clock nets that it routes again.
+     - low
+     - Each round names them in its log.
+     - reading
+   * - F7
+     - The ECO round's list of cleared nets printed an empty tail when
+       there were none, and its comment said that every such net belongs
+       to a swapped cell.
+     - low
+     - The names are printed only when there are any, and the comment says
+       "mostly".
+     - reading

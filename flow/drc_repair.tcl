@@ -8,14 +8,22 @@
 # the routed nets, since a whole-block route then serves better. The clock nets that it routes
 # again are timed by the stages after it: the port-register patch balances the port registers'
 # leaves on the new wires, and the hold patch's checks and sign-off judge hold, setup, slew and skew.
-# REPAIR_KEEP_CLOCKS=1 keeps the wires of every clock net that no violation names, and leaves the
-# cells with a clock pin in place, for the hold patch, whose checks fail on a changed clock wire.
 source flow/setup.tcl
 set input $::env(REPAIR_IN)
 set violations_in $::env(REPAIR_DRC)
 set output $::env(REPAIR_OUT)
 set stage [file rootname [file tail $output]]
-set keep_clocks [expr {[info exists ::env(REPAIR_KEEP_CLOCKS)] && $::env(REPAIR_KEEP_CLOCKS) eq "1"}]
+set kept_nets [dict create]
+if {[info exists ::env(REPAIR_KEEP_CLOCKS)] && $::env(REPAIR_KEEP_CLOCKS) ne ""} {
+  set file [open $::env(REPAIR_KEEP_CLOCKS)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    dict set kept_nets [lindex $line 0] 1
+  }
+  close $file
+  if {![dict size $kept_nets]} {
+    error "no net in $::env(REPAIR_KEEP_CLOCKS)"
+  }
+}
 load_design $input
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -99,14 +107,18 @@ proc cells_in {x1 y1 x2 y2} {
   return [dict keys $found]
 }
 
-# net types that a halo or a named cell adds to a round
-proc routed_types {} {
-  expr {$::keep_clocks ? {SIGNAL} : {SIGNAL CLOCK}}
+# kept nets
+# REPAIR_KEEP_CLOCKS names the hold patch's record of the clock nets, whose checks fail on any
+# changed clock wire. No recorded net then loses its wires to a halo or a named cell, and no cell
+# on one moves; a violation that names one stops the stage. The route can still redo a clock pin's
+# access beside a rerouted net, which those checks catch.
+proc takes_net {net} {
+  expr {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $::kept_nets [$net getName]]}
 }
-proc has_clock_net {inst} {
+proc on_kept_net {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net ne "NULL" && [dict exists $::kept_nets [$net getName]]} {
       return 1
     }
   }
@@ -139,11 +151,14 @@ foreach halo $halos {
         if {$inst eq "NULL"} continue
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] in [routed_types]} {
+          if {[takes_net $net]} {
             dict set touched [$net getName] $net
           }
         }
         continue
+      }
+      if {[dict exists $kept_nets $name]} {
+        error "a violation names the kept clock net $name"
       }
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -163,7 +178,7 @@ foreach halo $halos {
   foreach inst [dict keys $halo_cells] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in [routed_types]} {
+      if {[takes_net $net]} {
         dict set touched [$net getName] $net
       }
     }
@@ -181,7 +196,7 @@ foreach halo $halos {
       set vy2 [expr {round($y2 * $dbu) + $margin}]
       foreach inst [cells_in $vx1 $vy1 $vx2 $vy2] {
         if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
-        if {$keep_clocks && [has_clock_net $inst]} continue
+        if {[on_kept_net $inst]} continue
         lappend movers $inst
       }
     }
@@ -237,17 +252,20 @@ foreach halo $halos {
   if {$round == 1 && [dict size $touched] > $routed_nets / 5} {
     error "the first round would route [dict size $touched] of $routed_nets nets again"
   }
-  set clocks 0
+  set clocks {}
   dict for {name net} $touched {
     if {[$net getSigType] eq "CLOCK"} {
-      incr clocks
+      lappend clocks $name
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::report "round $round: halo $halo um, [dict size $touched] nets routed again, $clocks of them clock nets"
+  utl::report "round $round: halo $halo um, [dict size $touched] nets routed again, [llength $clocks] of them clock nets"
+  if {[llength $clocks]} {
+    utl::report "round $round: clock nets routed again: [join [lsort $clocks] {, }]"
+  }
 
   file delete $drc
   detailed_route -output_drc $drc -droute_end_iter 16 -verbose 1
