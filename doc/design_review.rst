@@ -1220,7 +1220,8 @@ closing run.
        patch after the threshold-voltage stages takes what is left under
        3 ps, and a whole-block fallback with this margin may leave more.
        A clock net rewired after a DRT-1231 stop (row I3) is not covered by
-       the margin. Not yet run on this design.
+       the margin. Run in route trials 22 to 24: 399, 871 and 871 buffers
+       from -7.27, -6.66 and -6.66 ps at FF.
      - route trial 18 record
    * - I9
      - If the incremental global route does not count the kept wires, the
@@ -1239,7 +1240,10 @@ closing run.
        extraction it found 10 nets broken and crashed (route trial 18
        record). From the commit that follows route trial 17 the rounds read
        the SPEF that the previous stage wrote after its database, and both
-       rounds route incrementally. Not yet run on this design.
+       rounds route incrementally. Run in route trials 22 to 24 with no
+       crash: the setup round's route ended clean in each, and the hold
+       round's stopped at about 400 violations, which go to the repair
+       stage.
      - route trial 18 record
 
 

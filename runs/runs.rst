@@ -397,6 +397,15 @@ utilization of the core.
      - 0 (route trial 22's global route)
      - 0 (setup round's route, round 7); 412 (hold round's route)
      -
+   * - route trial 24 (placement 19), ``make signoff``
+     - d6befa1 (flow of 0bc995a)
+     - ECO hold round (in progress at the last record)
+     - -27.92 (placement); +3.86 (global route); -47.36 (extracted, before the ECO); -0.11 (after the setup round)
+     - -764 (placement); -1,857.6 (extracted, before the ECO); -0.11 (after the setup round)
+     - -10.86 (placement); +3.16 (global route); -6.59 (extracted, FF); -6.66 (before the hold round, FF)
+     - 0 (placement; global route)
+     - 0 (router, round 11); 0 (setup round's route, round 7)
+     - 93,192 cells, 65% (global route)
 
 RTL freeze
 ----------
@@ -491,6 +500,8 @@ Records
   detours and the change to the ECO rounds behind them
 - `route_trial_23.rst`: route trial 23, route trial 22's routed database
   through the changed ECO rounds
+- `route_trial_24.rst`: route trial 24, the closing run of ``0bc995a`` from
+  an empty build folder
 - `stage_timing.rst`: each timing stage's set-up against sign-off's on route
   trial 9's final database, with the constraints read before and after the
   wires
