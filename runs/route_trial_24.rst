@@ -85,6 +85,45 @@ in 871 hold buffers for its 8 ps margin; with the 75 cells that the
 legalizer moved to make room, 946 cells were new or moved, and 1,891 nets
 were routed again, none of them clock nets, and one more net that the
 incremental global route left without wires. These are route trial 23's
-figures. Its incremental detailed route was running when this record was
-last written.
+figures. Its incremental detailed route stood at 1,898 and then 412
+violations and stopped on a pin without an access point (DRT-1231,
+``u_ingress.local4[19]/SI``); the round took the wires off that cell's 4
+nets, one of them the clock leaf
+``clknet_4_13__leaf_u_ingress.stage[4].u_gate.gated_clk``, and routed again,
+as it is written to do (review row I3). That route went on from the same
+state (2,320, 827, 765, 426, 418, 414 violations) and stayed at 412 from
+its round 8 to its round 20, as route trial 23's had: 198 shorts, 126
+end-of-line keep-outs, 53 metal spacings, 22 end-of-line spacings, 11 cut
+spacings and 2 cut shorts. The round ended at 13:05, 1 h 42 min after it
+began, and handed the 412 violations to the repair stage.
+
+The violations were read against the round's databases in scratch sessions
+(scripts outside the repository, not kept), with the instance names of the
+setup round's database as the cells before the round and a digest of each
+named net's wire in both databases:
+
+- 411 of the 412 name a net of a cell that the round put in or moved, and
+  296 lie within 0.3 um of such a cell (188 of those on M2).
+- The violations name 432 signal nets: 140 new nets of the hold buffers,
+  205 nets whose wires the round laid again, and 87 nets whose wires are
+  the same as before the round. 151 violations name one of those 87, so
+  the incremental route left the wire of a neighbour that it did not route
+  in the way of a new cell's net for 20 rounds; 33 more are against a
+  supply net, and 228 lie between nets that it routed.
+
+This points to the incremental route not taking up the wires of nets that
+the round did not change, round the new buffers. It was not tested here
+by a route that also takes those wires off.
+
+Repair stage
+------------
+
+The repair stage read the 412 violations. Its first round, with a halo of
+0.5 um, took the wires off 5,906 nets, 418 of them clock nets (326 leaf
+nets, 39 root nets of the small gated groups, such as
+``clknet_0_u_changed_bits.row[105].bits_clk``, and 11 nets of cloned tree
+buffers among them), well under its stop at a fifth of the routed nets;
+route trial 23's run of the same stage by hand took the same counts. Its
+detailed route began at 13:05 and was in its first rounds when this record
+was written; no later stage of this run had run.
 

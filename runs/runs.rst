@@ -399,12 +399,12 @@ utilization of the core.
      -
    * - route trial 24 (placement 19), ``make signoff``
      - d6befa1 (flow of 0bc995a)
-     - ECO hold round (in progress at the last record)
+     - repair stage after the ECO hold round (in progress at the last record)
      - -27.92 (placement); +3.86 (global route); -47.36 (extracted, before the ECO); -0.11 (after the setup round)
      - -764 (placement); -1,857.6 (extracted, before the ECO); -0.11 (after the setup round)
      - -10.86 (placement); +3.16 (global route); -6.59 (extracted, FF); -6.66 (before the hold round, FF)
      - 0 (placement; global route)
-     - 0 (router, round 11); 0 (setup round's route, round 7)
+     - 0 (router, round 11); 0 (setup round's route, round 7); 412 (hold round's route)
      - 93,192 cells, 65% (global route)
 
 RTL freeze

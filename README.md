@@ -17,9 +17,12 @@ views.** The last finished layout is release 1.1's (`0cd27fd`, RTL
 `f3454d0`), which still has both decision faults below. The closing run of
 the current RTL, route trial 24 (`make signoff THREADS=12
 SIGNOFF_ARGS=--record` of `0bc995a` from an empty build folder), had not
-finished when this commit was made: it was in the ECO hold round (871 hold
-buffers at FF), after a setup round that ended at -0.11 ps at SS on its
-extracted wires. This machine routes at about half route trial 22's speed
+finished when this commit was made: it was in the repair stage after the
+ECO hold round. The setup round ended at -0.11 ps at SS on its extracted
+wires; the hold round put in 871 buffers at FF and its incremental route
+stopped at 412 violations, whose repair took the wires off 5,906 nets, 418
+of them clock nets. No patch, sign-off or view of the current RTL exists
+yet. This machine routes at about half route trial 22's speed
 (detailed route 89 minutes against 48), so the run takes more than one
 session here; it goes on from its build folder, whose stamps hold every
 finished stage. Every stage up to the detailed route repeated route trial 22 to the last
@@ -47,7 +50,7 @@ the frozen core (route trial 24).
 | latency, descriptor in to decision out | at most 8 cycles | 6 cycles (bench) | 6 cycles (sign-off's bench of `0bc995a`) | met in the RTL |
 | changed from-leaf entry carried to its leaf | requirement 1 (the far leaf's copy must follow) | can be passed over for ever | at least once in any 17 descriptors to the leaf (interface; `test=feedback`) | met in the RTL, not laid out |
 | flowlet entry idle past the gap | restarts (requirement 1) | comes back live after multiples of 2^14 ticks | never live after 2^13 ticks or more idle (`test=flowlets`) | met in the RTL, not laid out |
-| core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | +7.36 ps at SS, +137.3 ps at TT, +201.1 ps at FF (sign-off) | -47.36 ps at SS on the detailed route's extracted wires, before the ECO (route trial 24) | open |
+| core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | +7.36 ps at SS, +137.3 ps at TT, +201.1 ps at FF (sign-off) | -47.36 ps at SS on the detailed route's extracted wires before the ECO, -0.11 ps after its setup round (route trial 24) | open |
 | hold | WNS >= 0 | +2.85 ps at FF in func and shift (sign-off) | -6.59 ps at FF on the detailed route's extracted wires, before the ECO (route trial 24) | open |
 | routing | no overflow, no DRC | no overflow, no router violation; sign-off's routing, DRC and LVS pass | no global-route overflow and no router violation after the detailed route (route trial 24) | open |
 | data slew | 0.32 ns | sign-off's electrical check passes | no final database | open |
@@ -84,10 +87,14 @@ in 15 min 29 s on a fresh clone with an empty HOME, beside a layout run on
   port-skew check read 67.6 ps at SS against 30 ps, and route trial 14
   (`e489041`, the RTL before the repair) failed sign-off's clock check on
   one port-register leaf (65.66 ps at TT against 60 ps).
-- The ECO hold round's incremental route stops at about 400 violations,
-  spread over the block, with or without the layer margins (route trials
-  22 and 23); the cause is not known. The repair stage takes them, at the
-  cost of routing several thousand nets again, clock nets among them.
+- The ECO hold round's incremental route stops at about 400 violations
+  beside its new buffers, with or without the layer margins (route trials
+  22 to 24). In route trial 24, 151 of the 412 name a neighbour's net whose
+  wire the route never took up, which points to the incremental route
+  keeping the wires of nets that the round did not change; that is not yet
+  tested. The repair stage takes the violations, at the cost of routing
+  5,906 nets again, 418 of them clock nets, whose effect on the clock
+  checks no finished run has yet shown.
 - The repair stage ends, where a patch's own route would try again, when
   its detailed route stops on a pin without an access point (DRT-1231;
   review row F5).
