@@ -102,8 +102,8 @@ The violations were read against the round's databases in scratch sessions
 setup round's database as the cells before the round and a digest of each
 named net's wire in both databases:
 
-- 411 of the 412 name a net of a cell that the round put in or moved, and
-  296 lie within 0.3 um of such a cell (188 of those on M2).
+- 411 of the 412 name a net of one of the new hold buffers, and 296 lie
+  within 0.3 um of a new buffer (189 of those on M2).
 - The violations name 432 signal nets: 140 new nets of the hold buffers,
   205 nets whose wires the round laid again, and 87 nets whose wires are
   the same as before the round. 151 violations name one of those 87, so
