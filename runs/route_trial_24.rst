@@ -124,6 +124,10 @@ nets, 39 root nets of the small gated groups, such as
 ``clknet_0_u_changed_bits.row[105].bits_clk``, and 11 nets of cloned tree
 buffers among them), well under its stop at a fifth of the routed nets;
 route trial 23's run of the same stage by hand took the same counts. Its
-detailed route began at 13:05 and was in its first rounds when this record
-was written; no later stage of this run had run.
+detailed route came down from 27,721 violations to none in 9 rounds
+(27,721, 4,760, 3,366, 588, 71, 25, 21, 21, 0), as in route trial 23's run
+by hand, and the stage wrote ``eco.odb`` at 14:04, 59 minutes after it
+began. On its extracted wires hold stood at **+2.55 ps** at FF (the stage's
+timing report, fast corner). The slew patch had just begun when this record
+was last written; no later stage of this run had run.
 

@@ -393,18 +393,18 @@ utilization of the core.
      - ECO hold round, failed (412 violations, refused by the repair stage)
      - -0.11 (after the setup round, extracted)
      - -0.11 (after the setup round, extracted)
-     - -6.66 (before the hold round, FF)
+     - -6.66 (before the hold round, FF); +2.55 (after the hold round's repair, FF)
      - 0 (route trial 22's global route)
      - 0 (setup round's route, round 7); 412 (hold round's route)
      -
    * - route trial 24 (placement 19), ``make signoff``
      - d6befa1 (flow of 0bc995a)
-     - repair stage after the ECO hold round (in progress at the last record)
+     - slew patch (in progress at the last record)
      - -27.92 (placement); +3.86 (global route); -47.36 (extracted, before the ECO); -0.11 (after the setup round)
      - -764 (placement); -1,857.6 (extracted, before the ECO); -0.11 (after the setup round)
-     - -10.86 (placement); +3.16 (global route); -6.59 (extracted, FF); -6.66 (before the hold round, FF)
+     - -10.86 (placement); +3.16 (global route); -6.59 (extracted, FF); -6.66 (before the hold round, FF); +2.55 (after the hold round's repair, FF)
      - 0 (placement; global route)
-     - 0 (router, round 11); 0 (setup round's route, round 7); 412 (hold round's route)
+     - 0 (router, round 11); 0 (setup round's route, round 7); 412 (hold round's route); 0 (repair stage, round 1)
      - 93,192 cells, 65% (global route)
 
 RTL freeze

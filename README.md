@@ -17,11 +17,12 @@ views.** The last finished layout is release 1.1's (`0cd27fd`, RTL
 `f3454d0`), which still has both decision faults below. The closing run of
 the current RTL, route trial 24 (`make signoff THREADS=12
 SIGNOFF_ARGS=--record` of `0bc995a` from an empty build folder), had not
-finished when this commit was made: it was in the repair stage after the
-ECO hold round. The setup round ended at -0.11 ps at SS on its extracted
+finished when this commit was made: it had begun the slew patch, after the
+ECO rounds and the repair stage. The setup round ended at -0.11 ps at SS on its extracted
 wires; the hold round put in 871 buffers at FF and its incremental route
 stopped at 412 violations, whose repair took the wires off 5,906 nets, 418
-of them clock nets. No patch, sign-off or view of the current RTL exists
+of them clock nets, clean after 9 rounds, with +2.55 ps of hold at FF.
+No patch, sign-off or view of the current RTL exists
 yet. This machine routes at about half route trial 22's speed
 (detailed route 89 minutes against 48), so the run takes more than one
 session here; it goes on from its build folder, whose stamps hold every
@@ -51,7 +52,7 @@ the frozen core (route trial 24).
 | changed from-leaf entry carried to its leaf | requirement 1 (the far leaf's copy must follow) | can be passed over for ever | at least once in any 17 descriptors to the leaf (interface; `test=feedback`) | met in the RTL, not laid out |
 | flowlet entry idle past the gap | restarts (requirement 1) | comes back live after multiples of 2^14 ticks | never live after 2^13 ticks or more idle (`test=flowlets`) | met in the RTL, not laid out |
 | core clock setup at SS, 0.63 V, 100 C | 888.9 ps, WNS >= 0 | +7.36 ps at SS, +137.3 ps at TT, +201.1 ps at FF (sign-off) | -47.36 ps at SS on the detailed route's extracted wires before the ECO, -0.11 ps after its setup round (route trial 24) | open |
-| hold | WNS >= 0 | +2.85 ps at FF in func and shift (sign-off) | -6.59 ps at FF on the detailed route's extracted wires, before the ECO (route trial 24) | open |
+| hold | WNS >= 0 | +2.85 ps at FF in func and shift (sign-off) | -6.59 ps at FF on the detailed route's extracted wires before the ECO, +2.55 ps after the hold round and its repair (route trial 24) | open |
 | routing | no overflow, no DRC | no overflow, no router violation; sign-off's routing, DRC and LVS pass | no global-route overflow and no router violation after the detailed route (route trial 24) | open |
 | data slew | 0.32 ns | sign-off's electrical check passes | no final database | open |
 | clock slew | 60 ps | register and macro clock pins 46.8 ps at TT (sign-off); inside the tree 113.0 ps at SS (own report) | no final database | open |
