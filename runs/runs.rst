@@ -393,7 +393,7 @@ utilization of the core.
      - ECO hold round, failed (412 violations, refused by the repair stage)
      - -0.11 (after the setup round, extracted)
      - -0.11 (after the setup round, extracted)
-     - -6.66 (before the hold round, FF); +2.55 (after the hold round's repair, FF)
+     - -6.66 (before the hold round, FF)
      - 0 (route trial 22's global route)
      - 0 (setup round's route, round 7); 412 (hold round's route)
      -
